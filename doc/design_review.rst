@@ -1,0 +1,146 @@
+.. ==========================================================================
+.. design_review.rst : plan review findings and their cover
+.. ==========================================================================
+
+=======================
+STCD design review
+=======================
+
+1 Findings
+==========
+
+The plan was read against the requirements by reviewers outside the design,
+who worked concrete cases through it. Every finding below held for the plan.
+Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Test names are the
+testbench runs (``+test=NAME``) listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - About 150 idle cycles between frames left every N up to 448 short of
+       four 80 Mb/s channels (268 Mb/s at N = 256). A steps-per-cycle figure
+       taken only while a recursion runs would have hidden it.
+     - serious
+     - No gap. The next frame's estimate runs during the current frame into
+       shadow seeds, and the ACS loads them at the boundary. N is 128 to
+       1,024. Throughput is measured at the ports.
+     - ``workload`` (N = 1,024), ``saturated`` (N = 128 and 256),
+       ``paced`` (4 x 80 Mb/s at N = 128, smp_ready never falls)
+   * - DR-2
+     - A core reset alone after an odd number of ring transfers replayed the
+       held request after release. A ring reset alone cleared the request
+       toggle, which the core took as a new request with cleared contents.
+     - serious
+     - Each reset reaches the other domain through its own synchroniser. Both
+       handshake ends stay clear until each has seen the other clear, edge
+       detectors reload from the synchronised toggle, and the station answers
+       accesses during a core reset with status 1.
+     - ``resets``
+   * - DR-3
+     - A step-size write reached the recursion at one of two steps depending
+       on clock phase. An N write in mid-frame left a frame with no valid end,
+       and a multi-byte readback could mix two frames.
+     - serious
+     - Staging registers, a committed set taken by each lane at its marker,
+       double-buffered pilot tables and a per-channel readback snapshot with a
+       frame count and a holding register.
+     - ``ring_traffic``
+   * - DR-4
+     - A clock gate enabled only by its group's enable passed no edge, so a
+       synchronous reset never reached the FIFO pointers or the slot flags.
+     - serious
+     - Every gate's enable is the group's enable ORed with the domain's reset.
+     - ``resets`` (core reset with words in the FIFO), four-state reset
+       simulation
+   * - DR-5
+     - At N = 1,024 and P = 64 a frame gives 15 words, two of them after the
+       next frame starts. A 15-word room check overflowed by two under
+       back-pressure.
+     - serious
+     - Credit count of 20 words. W words are reserved at frame start and one
+       is released at each pop.
+     - ``backpressure``
+   * - DR-6
+     - A registered handshake output with a synchronous reset completed one
+       transfer at the edge where the reset was asserted.
+     - serious
+     - Superseded by DR-13. The internal reset is asserted synchronously, and
+       the handshake outputs are gated by it, so no transfer completes from
+       the third edge after the pin falls.
+     - bench assertions in every run
+   * - DR-7
+     - With no gap between frames the tail trace and the new frame's decision
+       writes meet on single-port survivor banks.
+     - minor
+     - The decision write wins and the tail trace waits. Survivor addresses
+       come from a step count modulo 1,024.
+     - RAM wrapper assertion, ``saturated`` at N = 128, ``workload``
+   * - DR-8
+     - Pilot reads back to back against a streaming lane filled both packing
+       registers and lost 8 samples.
+     - minor
+     - Recursion read first, lane write second, estimator reads only in free
+       cycles.
+     - ``pilot_range`` (largest P, four lanes streaming)
+   * - DR-9
+     - P = 32 leaves 15.5 words a frame with no rule for the last 16 bits.
+     - minor
+     - N and P are multiples of 64.
+     - ``pilot_range`` (smallest and largest P)
+   * - DR-10
+     - The 16-state unit estimates undercount the branch-metric multipliers.
+     - minor
+     - The first synthesis is run at STATES = 16 and 8 and the value nearest
+       50,000 cells is kept.
+     - first synthesis run record
+   * - DR-11
+     - A frame could start with another channel's seeds: the estimator filled
+       the shadow seeds for the first ready frame, while the sequencer later
+       chose another channel in round-robin order.
+     - serious
+     - The next frame is chosen once, when its estimate starts, and its
+       choice, buffer half and tag are stored with the seeds. Only that frame
+       starts next.
+     - ``out_of_order``
+   * - DR-12
+     - A buffered frame took N from its marker but P and the pilot tables at
+       its start, so a legal change of N and P gave a negative word count or
+       sent pilot bits as data.
+     - serious
+     - Each frame is tagged at its marker with N, P, step size, KA, KB and
+       pilot bank from one committed set. A write to a pilot bank in use is
+       refused.
+     - ``ring_traffic``
+   * - DR-13
+     - The asynchronous assertion of the reset drove smp_ready and bit_valid
+       low at any time, inside the setup window of a running neighbour.
+     - serious
+     - The reset is captured asynchronously and passed through two more
+       flip-flops, and that synchronously asserted signal resets the logic and
+       gates the outputs.
+     - bench assertions (outputs change only after a clock edge)
+   * - DR-14
+     - A 10 ns core reset after an odd number of ring requests left the core
+       running while the ring's toggle was still clearing, so it executed a
+       request that was never sent.
+     - serious
+     - Both ends stay clear after either reset until each has seen through a
+       synchroniser that the other has cleared. Edge detectors reload for one
+       more cycle before release.
+     - ``resets`` (short core reset)
+   * - DR-15
+     - A frame marker before sample N had no defined result and could leave a
+       buffer half that never became ready, which stopped all four lanes.
+     - serious
+     - A marker before sample N drops the partial frame and restarts in the
+       same half. Samples after N, or after a core reset, are dropped until a
+       marker.
+     - ``markers``

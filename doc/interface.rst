@@ -1,0 +1,239 @@
+.. ==========================================================================
+.. interface.rst : STCD ports, register ring and resets
+.. ==========================================================================
+
+===============================
+STCD interface specification
+===============================
+
+1 Ports
+=======
+
+The STCD has the ports below. Bus ports are registered next to their pins.
+
+==================  =====  =====  ======  ========  =====================================================
+Port                Dir    Width  Edge    Clock     Function
+==================  =====  =====  ======  ========  =====================================================
+clk                 in     1      north             core clock, 850 MHz
+rst_n               in     1      north   async     core reset, active low
+smp_valid           in     1      south   clk       sample beat valid
+smp_ready           out    1      south   clk       sample beat accepted
+smp_data            in     64     south   clk       lane c in bits 16c+15 .. 16c, I in the upper byte
+smp_frame           in     4      south   clk       lane c carries the first sample of a frame
+bit_valid           out    1      south   clk       bit word valid
+bit_ready           in     1      south   clk       bit word accepted
+bit_data            out    32     south   clk       32 decoded bits of one channel, oldest in bit 0
+bit_chan            out    2      south   clk       channel of bit_data
+ring_clk            in     1      west              register ring clock, 50 MHz
+ring_rst_n          in     1      west    async     ring reset, active low
+ring_in_valid       in     1      west    ring_clk  ring byte from the previous station
+ring_in_data        in     8      west    ring_clk
+ring_out_valid      out    1      west    ring_clk  ring byte to the next station
+ring_out_data       out    8      west    ring_clk
+scan_en             in     1      west              scan shift enable
+scan_mode           in     1      west              test mode
+scan_in             in     8      west              scan chain inputs
+scan_out            out    8      west              scan chain outputs
+==================  =====  =====  ======  ========  =====================================================
+
+2 Sample bus
+============
+
+A beat is transferred at a rising edge of ``clk`` with ``smp_valid`` and
+``smp_ready`` both high. A beat carries one sample for each of the four lanes.
+Lane ``c`` is channel ``c``. A lane whose ``smp_frame`` bit is set starts a new
+frame with that sample, and several lanes may start frames in one beat, each
+independently.
+
+A lane that has received ``N`` samples of its frame drops further samples
+until its next marker. A marker before sample ``N`` drops the partial frame,
+and the new frame takes its place in the same buffer half. ``smp_ready`` is
+low only in these cases:
+
+- while a lane has finished a frame and the other half of its buffer still holds a frame that has not been processed,
+- during a core reset, as section 6 gives.
+
+``smp_ready`` does not depend on ``smp_valid`` or ``smp_frame`` in the same
+cycle.
+
+3 Bit bus
+=========
+
+A word is transferred at a rising edge of ``clk`` with ``bit_valid`` and
+``bit_ready`` both high. ``bit_data`` holds 32 decoded bits of one frame of
+channel ``bit_chan``, the oldest in bit 0. A frame gives ``(N - P) / 64``
+words. Frames leave in the order in which they were processed, and all words
+of a frame leave before any word of the next. ``bit_valid`` stays high and
+the word stays unchanged until it is taken.
+
+Frames are processed in round-robin order of channels over the frames that are
+ready, as the STCD detector specification, section 4, gives.
+
+4 Register ring
+===============
+
+4.1 Packets
+-----------
+
+The ring carries bytes, one per ``ring_clk`` cycle with ``ring_in_valid``
+high. A packet is four bytes on consecutive cycles. A cycle without
+``ring_in_valid`` inside a packet drops the bytes received so far.
+
+==========  =============================================================
+Byte        Content
+==========  =============================================================
+0           hop count
+1           command: bit 7 response, bits 6:4 status, bit 0 write
+2           register address
+3           data (write data, or 0 in a read request)
+==========  =============================================================
+
+A request (bit 7 of byte 1 clear) with a hop count other than 0 is forwarded
+with the hop count less one. A response is forwarded unchanged. A request with
+hop count 0 is for this station. The station takes it off the ring, makes the
+access, and sends a response of four bytes: hop count 0, command
+``0x80 | status << 4 | write``, the address, and the read data (for a read)
+or the written data (for a write).
+
+=======  ========================================================================
+Status   Meaning
+=======  ========================================================================
+0        done
+1        core in reset, no access made
+2        cut by a reset, the access may or may not have been made
+3        refused (address not mapped, value out of range, pilot bank in use)
+=======  ========================================================================
+
+Forwarded bytes leave one ``ring_clk`` cycle after they arrive. A response is
+sent only between packets. A packet that arrives while a response is being
+sent is held and sent after it, delayed by at most four cycles, and is never
+dropped or reordered. The station takes one request at a time. A request for
+this station that arrives while the previous one has no response yet is
+dropped without a response, and sets the overrun flag of ``STATUS``.
+
+4.2 Registers
+-------------
+
+The registers hold 8 bits. Staging registers take writes at once and do not
+act until ``COMMIT`` copies them into the committed set. A lane takes the
+committed set at each frame marker and keeps it with that frame for its pilot
+estimate, its recursion and its output. A ``COMMIT`` that is done in the same
+cycle as a marker beat is taken applies to that frame.
+
+==========  ==========  ====  =======  ==============================================
+Address     Name        Access Reset   Content
+==========  ==========  ====  =======  ==============================================
+0x00        STEP        rw    0x06     [3:0] LMS step shift mu
+0x01        NLEN        rw    0x0F     [3:0] frame length, N = 64 (NLEN + 1), 1 .. 15
+0x02        PLEN        rw    0x00     [3:0] pilot length, P = 64 (PLEN + 1), 0 .. 14
+0x03        PBANK       rw    0x00     [0] pilot table bank
+0x04        KA_LO       rw    0x00     KA [7:0]
+0x05        KA_HI       rw    0x0B     KA [15:8]
+0x06        KB_LO       rw    0x00     KB [7:0]
+0x07        KB_HI       rw    0x0B     KB [15:8]
+0x08        COMMIT      w     -        any write copies 0x00 to 0x07 into the committed set
+0x09        STATUS      r     0x00     [1:0] pilot bank in use, [7] overrun (cleared when read)
+0x10-0x17   PILOT0_A    rw    0x00     bank 0, qA: byte m holds qA[8m+7 .. 8m]
+0x18-0x1F   PILOT0_B    rw    0x00     bank 0, qB
+0x20-0x27   PILOT1_A    rw    0x00     bank 1, qA
+0x28-0x2F   PILOT1_B    rw    0x00     bank 1, qB
+0x40-0x7F   READBACK    r     0x00     channel c at 0x40 + 16 c, section 4.3
+==========  ==========  ====  =======  ==============================================
+
+A write of ``NLEN = 0`` is refused. A ``COMMIT`` is refused when ``PLEN`` is not
+below ``NLEN`` (``P`` would exceed ``N - 64``), and the committed set is then
+unchanged. A write to a pilot bank is refused while a frame that is buffered,
+being estimated or running is tagged with that bank. ``STATUS`` bits 1:0 show
+which banks are in use. Reads of ``COMMIT`` return 0. An address that is not
+listed is refused, and a read of it returns 0.
+
+4.3 Readback
+------------
+
+Every channel has a snapshot that is captured at the end of each of its
+frames. A read of offset 0 (the frame count) copies the channel's snapshot into
+its holding register and returns the count. Offsets 1 to 12 read the holding
+register, so a read of offsets 0 to 12 in order never mixes two frames.
+
+=======  ==============  =====================================================
+Offset   Name            Content
+=======  ==============  =====================================================
+0        COUNT           frames finished on the channel since core reset, modulo 256
+1, 2     GA_I            final gain A, I, [7:0] then [9:8] sign-extended to 8 bits
+3, 4     GA_Q            final gain A, Q
+5, 6     GB_I            final gain B, I
+7, 8     GB_Q            final gain B, Q
+9        TAU             final delay, sign-extended
+10       TAU_SEED        seed delay, sign-extended
+11       LENGTHS         [7:4] PLEN, [3:0] NLEN of the frame
+12       STEP_BANK       [7:4] mu, [0] pilot bank of the frame
+=======  ==============  =====================================================
+
+The final gains are those of the best state after the last step of the frame.
+
+5 Ordering where requests meet
+==============================
+
+The outcomes where two requests can meet on one resource are given below.
+
+==========================================  =========================================================
+Case                                        Outcome
+==========================================  =========================================================
+Sample RAM: recursion read, lane write and  The recursion's read wins, a lane write comes second and the
+estimator read in one cycle                 estimator reads only in free cycles. A waiting write is held
+                                            in a second packing register, so no lane stalls and no
+                                            sample is lost. Not visible at the ports.
+Survivor RAM: decision write and tail       The decision write wins and the tail trace waits a cycle.
+trace read                                  Not visible at the ports.
+Markers on several lanes in one beat        Each lane starts its frame. The frames become ready in
+                                            the order in which they complete, and the sequencer takes
+                                            them in round-robin order.
+Frames of several channels ready in one     Round-robin order, starting after the channel chosen last.
+cycle
+COMMIT in the cycle of a marker beat        The frame takes the new committed set.
+Ring access during a core reset             Answered with status 1 and no access.
+Ring access cut by a reset                  Status 2 if the core reset cut it. A ring reset drops the
+                                            request without a response.
+Pilot write to a bank in use                Refused, status 3, table unchanged.
+Second request before a response            Dropped, overrun flag set.
+==========================================  =========================================================
+
+6 Resets
+========
+
+Each reset is asserted asynchronously at its pin and seen by the logic through
+its domain's synchroniser.
+
+A **core reset** (``rst_n`` low) empties the sample buffer, drops the frame in
+progress and every buffered and chosen frame, clears the output FIFO and the
+readback snapshots and counts, and returns the registers of section 4.2 to
+their reset values. ``smp_ready`` and ``bit_valid`` fall right after the second
+rising edge of ``clk`` after ``rst_n`` falls, and no transfer completes from
+the third edge on until the reset ends. A transfer at the first or second edge
+completes normally. Both outputs change only just after an edge of ``clk``.
+After ``rst_n`` rises, the reset ends at the fourth rising edge, and a beat
+can be accepted in the first cycle after that. The ring keeps forwarding bytes
+throughout, and answers accesses for this station with status 1.
+
+A **ring reset** (``ring_rst_n`` low) clears the ring station. ``ring_out_valid``
+falls right after the second rising edge of ``ring_clk`` after ``ring_rst_n``
+falls, and the station forwards and answers nothing until the reset ends, four
+edges after ``ring_rst_n`` rises. A request without a response is dropped. The
+core, its registers and its traffic are not affected.
+
+The request and acknowledge toggles between the domains never create a
+request or an acknowledge when either domain leaves reset. After either reset
+both ends of the handshake stay clear until each has seen, through a
+synchroniser, that the other has cleared, and each edge detector loads from
+its synchronised toggle for one more cycle before it is armed again.
+
+7 Scan
+======
+
+``scan_mode`` high holds every clock gate open through its test enable and
+makes the reset synchronisers transparent, so ``rst_n`` and ``ring_rst_n``
+reset the logic directly. With ``scan_en`` high the eight chains shift from
+``scan_in`` to ``scan_out`` on the rising edge. In the ``shift`` mode both
+clock ports carry the tester's 100 MHz clock. The ring-domain flip-flops form
+the tail of chain 7 behind a lockup latch. The RTL ties ``scan_out`` low,
+and the layout connects it to the chain ends when the chains are stitched.

@@ -1,0 +1,430 @@
+.. ==========================================================================
+.. spec.rst : STCD detector specification
+.. ==========================================================================
+
+=============================================
+STCD space-time-coded SOQPSK detector
+=============================================
+
+1 Design
+========
+
+The STCD detects space-time-coded SOQPSK with per-survivor channel tracking.
+Two antennas on the aircraft transmit at once, and every receiver channel
+carries the sum of both signals. One STCD serves four receiver channels, one
+frame at a time, at one trellis step per cycle of an 850 MHz core clock. Two
+trellis steps carry one data bit, so a block decodes 425 Mb/s, shared by four
+channels of up to 80 Mb/s each. The chip carries two STCD blocks.
+
+The block is one flat hard macro on ASAP7 with about 50,000 cells and eight
+single-port SRAMs. Its ports, register ring and resets are given in the
+interface specification (STCD interface specification). This document defines
+the function bit-exactly, then the units, the pipeline, the floorplan and the
+clocking. The reference model (``stcd_model_pkg``) implements sections 2 to 5
+and is the arbiter wherever the RTL and this text could be read two ways.
+
+The size parameter ``STATES`` is the number of joint trellis states. It is 16
+or 8. The symbols below are derived from it.
+
+The following table lists the derived sizes.
+
+========  ===========  ===========  =================================
+Symbol    STATES = 16  STATES = 8   Meaning
+========  ===========  ===========  =================================
+SB        4            2            states of antenna B
+BB        2            1            state bits of antenna B
+SW        4            3            state index width
+BT        3            2            pulse taps of antenna B
+DW        32           16           decision vector width (2 STATES)
+========  ===========  ===========  =================================
+
+2 Signal model
+==============
+
+2.1 Symbols and trellis
+-----------------------
+
+Each antenna stream carries one binary input per trellis step. Antenna A sends
+``a(t)`` and antenna B sends ``b(t)``, with sign value ``sg(u) = 2u - 1``. The
+PAM-approximated SOQPSK signal of each antenna has three pulse taps, so each
+antenna's trellis has four states made of its last two inputs. The detector
+keeps all four states of antenna A. It keeps four states of antenna B when
+``STATES`` is 16 and two (the last input only) when ``STATES`` is 8, which is
+the reduced-state form.
+
+The joint state after step ``t`` is a ``SW``-bit index.
+
+============  ==============================  ===========================
+Bit           STATES = 16                     STATES = 8
+============  ==============================  ===========================
+s[SW-1]       a(t)                            a(t)
+s[SW-2]       a(t-1)                          a(t-1)
+s[1]          b(t)                            (not present)
+s[0]          b(t-1)                          b(t)
+============  ==============================  ===========================
+
+Each state has four predecessors. The 2-bit decision ``d = 2 xi + eta`` names
+the predecessor by the bits that the transition drops, where ``xi`` is
+``a(t-2)`` and ``eta`` is ``b(t-2)`` (16 states) or ``b(t-1)`` (8 states).
+
+.. code-block:: text
+
+   16 states:  pred(s, d) = { s[2], xi, s[0], eta }
+               succ(p, x, y) = { x, p[3], y, p[1] }
+    8 states:  pred(s, d) = { s[1], xi, eta }
+               succ(p, x, y) = { x, p[2], y }
+
+The input bits of the transition into state ``s`` with decision ``d`` are
+listed below, newest first.
+
+=========  ==========================  ===========================
+Antenna    STATES = 16                 STATES = 8
+=========  ==========================  ===========================
+A          s[3], s[2], xi              s[2], s[1], xi
+B          s[1], s[0], eta             s[0], eta
+=========  ==========================  ===========================
+
+Seen from a predecessor ``p`` with new inputs ``x`` and ``y``, the same bits
+are ``x, p[SW-1], p[SW-2]`` for antenna A and ``y`` followed by the B bits of
+``p`` (newest first) for antenna B.
+
+2.2 Pulse table
+---------------
+
+The pulse is ``h(x) = 16 sin(pi x / 3)`` for ``0 <= x <= 3`` samples and zero
+elsewhere. It is kept in eighth-sample steps as ``H[k] = round(h(k / 8))``:
+
+.. code-block:: text
+
+   k     0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24
+   H[k]  0  2  4  6  8 10 11 13 14 15 15 16 16 16 15 15 14 13 11 10  8  6  4  2  0
+
+``H[k]`` is 0 for ``k < 0`` and ``k > 24``. Antenna A is the timing reference.
+Antenna B arrives ``tau`` eighths of a sample later, with ``tau`` a 3-bit two's
+complement value from -4 to 3. Tap ``i`` of antenna B uses ``H[8i + 4 + tau]``,
+and tap ``i`` of antenna A uses ``H[8i + 4]`` (8, 16 and 8).
+
+The real reconstructed values of a transition are:
+
+.. code-block:: text
+
+   A(t)      = 8 sg(a(t)) + 16 sg(a(t-1)) + 8 sg(a(t-2))              (-32 .. 32)
+   B(t, tau) = sum over i < BT of H[8i + 4 + tau] sg(b(t-i))          (-48 .. 48)
+
+The transmitted complex value is ``j^t`` times each antenna's real value, so
+the samples alternate between the I and Q axes as in offset QPSK. A channel
+with complex gains ``gA`` and ``gB`` in the units of section 2.4 gives
+
+.. code-block:: text
+
+   r(t) = j^t ( gA A(t) + gB B(t, tau) ) / 64 + noise
+
+2.3 Space-time code and frame
+-----------------------------
+
+A frame has ``N`` samples, ``r(0)`` to ``r(N-1)``. Its first ``P`` steps carry
+the pilot and the rest carry ``(N - P) / 2`` data bits. ``N`` and ``P`` are
+multiples of 64, ``P >= 64`` and ``N - P >= 64``, so ``N`` is 128 to 1,024.
+
+In the pilot, ``a(t) = qA[t mod 64]`` and ``b(t) = qB[t mod 64]``, where
+``qA`` and ``qB`` are the 64-bit pilot tables of the frame's bank.
+
+Data bit ``k`` (``k = 0 .. (N - P)/2 - 1``) is carried by steps ``P + 2k`` and
+``P + 2k + 1``. The code is the binary form of the Alamouti code on the pair
+``(d(k), c(k))`` with ``c(k) = d(k-1)`` and ``c(0) = 0``:
+
+.. code-block:: text
+
+   a(P + 2k) = d(k)        b(P + 2k) = not c(k)
+   a(P + 2k + 1) = c(k)    b(P + 2k + 1) = d(k)
+
+The detector decides all inputs freely and takes the decoded bit as
+``d(k) = a(P + 2k)`` of the traced path (section 3.6). Each bit is sent by
+both antennas in different steps, which gives the diversity.
+
+The rotation restarts at every frame: ``t`` is the step index within the
+frame.
+
+2.4 Formats
+-----------
+
+The formats of the recursion are listed in the following table. ``>>>`` is an
+arithmetic right shift, which truncates towards minus infinity. ``sat8`` and
+``sat10`` clamp to the signed range of 8 and 10 bits.
+
+=====================  ============================================
+Quantity               Format
+=====================  ============================================
+sample r               8-bit two's complement I and Q (Q in the lower byte)
+gain gA, gB            10-bit two's complement I and Q
+path metric PM         10-bit modulo 1,024
+branch metric BM       unsigned, saturated at 127
+stored residual eS     8-bit two's complement I and Q (sat8)
+LMS step mu            shift count 0 to 15, step size 2^-mu
+delay tau              3-bit two's complement, eighths of a sample
+=====================  ============================================
+
+3 Recursion
+===========
+
+3.1 Derotated sample
+--------------------
+
+The sample is turned back by ``(-j)^t`` before use, giving 9-bit ``r'``:
+
+==========  ============  ============
+t mod 4     r'_I          r'_Q
+==========  ============  ============
+0           r_I           r_Q
+1           r_Q           -r_I
+2           -r_I          -r_Q
+3           -r_Q          r_I
+==========  ============  ============
+
+3.2 State variables
+-------------------
+
+Every state ``s`` holds, after step ``t``:
+
+===========  ========================================================
+Variable     Content
+===========  ========================================================
+PM_s(t)      path metric
+G_s(t)       gains gA and gB (four 10-bit values)
+D_s(t)       pending update of gA and gB (four 10-bit values)
+E_s(t)       stored residual eS (sat8, I and Q) and decision dec (2 bits)
+===========  ========================================================
+
+Before step 0 of every frame (``t = -1``) every state holds ``PM = 0``, the
+seed gains, ``D = 0`` and ``E = 0``. The tracker holds the seed delay and a
+zero accumulator.
+
+3.3 Branch metrics
+------------------
+
+For step ``t``, predecessor ``p`` and new inputs ``x`` and ``y``:
+
+.. code-block:: text
+
+   g        = G_p(t - 4)                 (the seed gains while t < 4)
+   a        = A for bits (x, p[SW-1], p[SW-2])
+   b        = B for bits (y, B bits of p), at tau(t)
+   TA       = ( (gA_I a) >>> 6 , (gA_Q a) >>> 6 )
+   TB       = ( (gB_I b) >>> 6 , (gB_Q b) >>> 6 )
+   e        = r'(t) - TA - TB            (exact, 11-bit)
+   BM       = min(127, (e_I^2 + e_Q^2) >> 4)
+
+The gains used for step ``t`` are therefore four steps behind the recursion,
+and they include every update from residuals of steps up to ``t - 6``.
+
+3.4 Add-compare-select and per-survivor update
+----------------------------------------------
+
+For each state ``s`` and decision ``d``, with ``p_d = pred(s, d)``:
+
+.. code-block:: text
+
+   M_d = (PM_p_d(t-1) + BM(p_d -> s)) mod 1024
+
+``M_i`` is smaller than ``M_j`` when ``(M_i - M_j) mod 1024 >= 512``. The
+winner ``w`` is the lowest ``d`` whose ``M_d`` is smallest. Path metrics of
+one step lie within 254 of each other, because every state is reached from
+every state in two steps and a branch metric is at most 127, so this compare is
+exact. The state then takes, with ``p = p_w``:
+
+.. code-block:: text
+
+   PM_s(t) = M_w
+   E_s(t)  = { sat8(e of p -> s), w }
+   D_s(t)  = U(p, t - 1)
+   G_s(t)  = sat10(G_p(t-1) + D_p(t-1))        (each of the four values)
+   dec_s(t) = w
+
+The update ``U(q, t-1)`` is formed from state ``q``'s stored residual of step
+``t - 1``. With ``E_q(t-1) = {eS, dec}``, ``xi = dec[1]`` and ``eta = dec[0]``:
+
+.. code-block:: text
+
+   a   = A for bits (q[SW-1], q[SW-2], xi)
+   b   = B for the B bits of the transition into q (section 2.1, with eta),
+         at tau(t-1)
+   U   = ( sat10((eS_I a) >>> mu), sat10((eS_Q a) >>> mu),
+           sat10((eS_I b) >>> mu), sat10((eS_Q b) >>> mu) )
+
+``mu`` is the frame's step size. ``tau(-1)`` is the seed delay.
+
+Because every shift truncates, each update is biased by half an LSB towards
+minus infinity. A gain therefore settles about ``2^mu / 6`` below its true
+value, which is harmless for ``mu`` up to 7 and gives burst errors on long
+frames from ``mu = 8``. The reset value of the step size is 6.
+
+3.5 Best state and delay tracker
+--------------------------------
+
+The best state ``best(t)`` is the lowest index among the states with the
+smallest ``PM_s(t)``, by the compare of section 3.4.
+
+The tracker runs on the best state's survivor. With ``s = best(t)``,
+``E_s(t) = {eS, dec}``, ``gB`` from ``G_s(t)`` and the B bits
+``u_0, u_1, ...`` of the transition into ``s``:
+
+.. code-block:: text
+
+   c   = eS_I gB_I + eS_Q gB_Q
+   v   = sum over i < BT of (H[8i + 5 + tau(t)] - H[8i + 3 + tau(t)]) sg(u_i)
+   z   = sign(c) sign(v)                         (-1, 0 or 1)
+   acc = acc + z
+   if acc = 16:   acc = 0, tau = min(tau + 1, 3)
+   if acc = -16:  acc = 0, tau = max(tau - 1, -4)
+
+``tau(t)``, the delay used for the branch metrics of step ``t``, is the seed
+delay for ``t < 8`` and otherwise the tracker's delay after the updates of
+steps 0 to ``t - 8``. The frame's final delay is the value after the update of
+step ``N - 1``.
+
+3.6 Decoding
+------------
+
+The decisions are traced in blocks of eight steps. Block ``j`` holds steps
+``8j`` to ``8j + 7``. With ``T = min(8j + 71, N - 1)``, the trace starts at
+``S(T) = best(T)`` and follows ``S(t - 1) = pred(S(t), dec_S(t)(t))`` down to
+step ``8j``. The decoded inputs of block ``j`` are ``a(t) = S(t)[SW-1]``.
+
+Blocks of the first 64 steps after a block end are therefore traced from the
+best state 64 steps later, and the last eight blocks of a frame from its best
+final state. The data bits are ``d(k) = a(P + 2k)``. The block packs them into
+32-bit words, oldest bit in bit 0, ``(N - P) / 64`` words a frame.
+
+3.7 Pilot estimate
+------------------
+
+The seeds of a frame come from its last 62 pilot samples, ``t = P - 62`` to
+``P - 1``. For these steps ``i = t mod 64`` runs from 2 to 63, so every tap
+input is a pilot bit of the same table.
+
+.. code-block:: text
+
+   aP(t)       = 8 sg(qA[i]) + 16 sg(qA[i-1]) + 8 sg(qA[i-2])
+   bP(t, tau)  = sum over k < BT of H[8k + 4 + tau] sg(qB[i-k])
+   CA          = sum over the window of r'(t) aP(t)           (I and Q)
+   CB(tau)     = sum over the window of r'(t) bP(t, tau)      (I and Q), tau = -4 .. 3
+   seed tau    = the lowest tau with the largest |CB_I(tau)| + |CB_Q(tau)|
+   seed gA     = ( sat10((CA_I KA) >>> 20), sat10((CA_Q KA) >>> 20) )
+   seed gB     = ( sat10((CB_I KB) >>> 20), sat10((CB_Q KB) >>> 20) ) at the seed tau
+
+``KA`` and ``KB`` are unsigned 16-bit normalisations from the register ring.
+For a pilot pair with little cross-correlation, ``KA = floor(2^26 / sum aP^2)``
+and ``KB = floor(2^26 / sum bP(0)^2)`` over the window give unbiased seeds.
+
+3.8 Readback
+------------
+
+At the end of every frame the block captures, for that frame's channel, the
+frame count (frames finished on the channel since the core reset, modulo 256),
+the gains ``G_s(N-1)`` of ``s = best(N-1)``, the final delay, the seed delay and
+the frame's parameters. The interface specification gives the register layout.
+
+4 Frame sequencing
+==================
+
+Each channel has a lane of the sample bus and a sample RAM that holds two
+frames (two halves of 128 words of eight samples). A lane starts a frame at a
+sample with its ``smp_frame`` bit set, which becomes ``r(0)``. The lane tags
+the frame with the committed parameter set at that sample (``N``, ``P``,
+``mu``, ``KA``, ``KB`` and the pilot bank). The frame is ready when its ``N``
+samples are in the RAM.
+
+The sequencer chooses the next frame when the pilot estimator is free and a
+ready frame exists that has not been chosen. It takes the channels in
+round-robin order, starting after the channel chosen last, and within a
+channel the older frame. The choice, the buffer half and the tag are stored
+with the seeds, and only that frame starts next. It starts at the step after
+the running frame's last step, or at once if none runs, when its estimate is
+done and the output FIFO has room for all its words. Room is a credit count:
+a start reserves ``W = (N - P) / 64`` of the 20 words and every pop releases
+one, and a frame starts only when ``20 - reserved >= W``. The recursion never
+stalls inside a frame.
+
+A frame's buffer half is free again once the recursion has read its last word.
+A marker that comes before sample ``N`` of the frame in progress drops that
+partial frame and restarts in the same half. Samples after ``N``, and samples
+after a core reset, are dropped until the next marker. ``smp_ready`` falls
+only while a lane has finished a frame and its other half still holds a frame
+that is not yet processed.
+
+With four lanes at 80 Mb/s a lane brings a frame every 5.3125 N cycles and the
+four frames take 4 N steps, so the block is idle a quarter of the time. The
+estimate of a frame takes 8 word reads and about 80 cycles, well within the
+shortest frame of 128 steps, so frames follow each other with no gap.
+
+5 Survivor memory
+=================
+
+The survivor memory follows the pre-compiled pointer scheme of "High speed low
+power architecture for memory management in a Viterbi decoder" (Boutillon and
+Demassieux), section IV, with an exchange register ER(4, 8) for 16 states
+(ER(3, 8) for 8 states) and a trace over 64 steps.
+
+Every step writes the decision vector (bits ``2s+1 .. 2s`` hold ``dec_s``) into
+one of four 256 x 32 RAMs. The bank is ``(n / 8) mod 4`` and the address is
+``8 (n / 32) + n mod 8``, modulo 256, where ``n`` is a running step count
+modulo 1,024 that does not restart at frames. A new frame therefore never
+overwrites decisions of the frame before it while they can still be read.
+
+The exchange register gives, at the end of every block, each state's ancestor
+at the end of the block before. Eight such tables in registers carry the trace
+back 64 steps, one table a cycle, so the trace keeps pace with the writes. The
+eight decisions of the converged block are then read from a bank that is not
+being written, traced and reversed. The last 72 steps of a frame are traced
+from the best final state while the next frame runs. A decision write always
+wins a bank, and the tail trace waits that cycle.
+
+6 Units and pipeline
+====================
+
+The units are listed below in data-flow order.
+
+==================================  ======================================================
+Unit (module)                       Function
+==================================  ======================================================
+stcd_sample_buffer                  input register, lane packers, four sample RAMs, arbitration
+stcd_pilot_estimator                window correlations, seed gains and delay
+stcd_frame_sequencer                frame choice, credits, step feed, frame start and end
+stcd_state_array                    branch metrics, ACS, LMS update, best state, delay tracker
+stcd_survivor_memory                exchange register, pointer tables, trace-back, four RAMs
+stcd_output_fifo                    bit packer, 20-word FIFO, bit port
+stcd_ring_station                   ring bytes, packets, request toggle (ring_clk)
+stcd_register_file                  staging and committed sets, pilot tables, readback (clk)
+==================================  ======================================================
+
+The recursion for step ``t`` runs through the stages below, one cycle each.
+
+======  ===================================================================
+Stage   Work
+======  ===================================================================
+R0, R1  sample word read one word ahead, sample selected and derotated
+B1      gains times reconstructed values (TA, TB) of the four outgoing transitions
+B2      residual e
+B3      squared magnitude, shifted and saturated
+A       add, compare four, select, decision written (the one-cycle loop)
+======  ===================================================================
+
+The update ``U`` and the sum ``G + D`` are formed in the predecessor, ahead of
+the select multiplexer, so the loop holds only the adder, the compare, the
+decision fan-out and the multiplexer. B1 reads ``G`` three cycles before A,
+which is why the gains are four steps old (section 3.3).
+
+7 Clocks, resets and test
+=========================
+
+The core clock ``clk`` runs at 850 MHz (1.176 ns). The ring clock ``ring_clk``
+runs at 50 MHz and is asynchronous to it. Each domain has a reset synchroniser
+that captures its reset asynchronously and releases it synchronously, followed
+by two more flip-flops, so the internal reset and the gated handshake outputs
+change only after a clock edge. Every other flip-flop has a synchronous reset
+or none.
+
+Every flip-flop is a scan flip-flop. Every register group with an enable is
+clocked through a clock gate whose enable is the group's enable ORed with the
+domain's reset, so a reset always reaches it. The gate's test enable is
+``scan_en``. ``scan_mode`` holds the reset synchronisers transparent.
