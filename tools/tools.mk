@@ -1,0 +1,43 @@
+# ==================================================================
+# tools.mk : command lines of the synthesis and layout tools
+# ==================================================================
+
+SYNTH := gatesyn
+PNR   := laypnr
+
+# Versions enter the stages' content stamps, so that a new tool redoes
+# the stages that it runs.
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION   = $(shell $(PNR) --version 2>/dev/null)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# $(call run_synthesis,OUT,SDC,STATES,RTL FILES,INCLUDE FOLDERS,DEFINES)
+define run_synthesis
+$(SYNTH) tools/synth.tcl TOP=$(DESIGN_NAME) OUT=$(1) SDC=$(2) STATES=$(3) \
+    THREADS=$(THREADS) $(addprefix INC=,$(5)) $(addprefix DEFINE=,$(6)) $(4) \
+    > $(1)/synth.log 2>&1 \
+    || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# $(call run_layout,STAGE,RESULTS,ENVIRONMENT), where ENVIRONMENT holds
+# NAME=value words for flow/run_stage.tcl.
+define run_layout
+env STAGE=$(1) RESULTS_DIR=$(2) DESIGN_NAME=$(DESIGN_NAME) $(3) \
+    $(PNR) -exit -no_splash -threads $(THREADS) -log $(2)/$(1).log \
+    flow/run_stage.tcl > /dev/null 2>&1 \
+    || { grep -B2 -A2 -i "error" $(2)/$(1).log | tail -20; exit 1; }
+endef
+
+# $(call run_check,SCRIPT,LOG,ENVIRONMENT): one of the project's checks,
+# a Tcl script of OpenROAD commands, whose PASS and FAIL lines are shown.
+define run_check
+env $(3) $(PNR) -exit -no_splash $(1) > $(2) 2>&1; status=$$?; \
+    grep -E "^(PASS|FAIL|CHECK)" $(2); exit $$status
+endef
