@@ -1,0 +1,234 @@
+# ==================================================================
+# scan_stitch.tcl : eight scan chains stitched by location
+# ==================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------
+# Tracing
+# ------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc signal_inputs {inst} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    return $inputs
+}
+
+# The port whose clock reaches a clock pin, through clock gates, buffers
+# and inverters.
+proc clock_source {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        if {[string match *dbBTerm* $driver]} { return [$driver getName] }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm CLK]
+            continue
+        }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] != 1} { return "" }
+        set iterm [lindex $inputs 0]
+    }
+}
+
+# The flop, if any, that drives a data pin through buffers and inverters.
+proc data_source_flop {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return NULL }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [string match *dbBTerm* $driver]} { return NULL }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} { return $inst }
+        set inputs [signal_inputs $inst]
+        if {[llength $inputs] != 1} { return NULL }
+        set iterm [lindex $inputs 0]
+    }
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ------------------------------------------------------------------
+# Scan flops by clock domain
+# ------------------------------------------------------------------
+
+set core_flops {}
+set ring_flops {}
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [clock_source [$inst findITerm CLK]]
+    dict set domain_of [$inst getName] $source
+    lassign [centre $inst] x y
+    if {$source eq $CORE_CLOCK_PORT} {
+        lappend core_flops [list $inst $x $y]
+    } elseif {$source eq $RING_CLOCK_PORT} {
+        lappend ring_flops [list $inst $x $y]
+    } else {
+        error "scan flop [$inst getName] has no clock from $CORE_CLOCK_PORT or $RING_CLOCK_PORT"
+    }
+}
+
+# The first stage of a synchronizer takes its data from a flop of the
+# other clock domain.  No chain may end on one, or the crossing check
+# sees a path from the scan output into the synchronizer.
+set first_stages [dict create]
+foreach entry [concat $core_flops $ring_flops] {
+    set inst [lindex $entry 0]
+    set source [data_source_flop [$inst findITerm D]]
+    if {$source eq "NULL"} continue
+    set clock [clock_source [$source findITerm CLK]]
+    if {$clock ne "" && $clock ne [dict get $domain_of [$inst getName]]} {
+        dict set first_stages [$inst getName] 1
+    }
+}
+
+# ------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------
+
+# Core flops are cut into bands of rising y, one band a chain, and the
+# ring flops end the last chain, whose band is the northern one beside
+# the ring station.  Each band is walked east along its lower half and
+# back west along its upper half, so that both ends of a chain come
+# near the scan pins on the west edge.
+set total [expr {[llength $core_flops] + [llength $ring_flops]}]
+set length [expr {$total / $SCAN_CHAINS}]
+set extra [expr {$total % $SCAN_CHAINS}]
+set core_flops [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
+
+proc serpentine {flops} {
+    set flops [lsort -integer -index 2 $flops]
+    set half [expr {[llength $flops] / 2}]
+    set lower [lsort -integer -index 1 [lrange $flops 0 $half-1]]
+    set upper [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
+    lmap entry [concat $lower $upper] { lindex $entry 0 }
+}
+
+set chains {}
+set start 0
+for {set chain 0} {$chain < $SCAN_CHAINS - 1} {incr chain} {
+    set count [expr {$length + ($chain < $extra ? 1 : 0)}]
+    lappend chains [serpentine [lrange $core_flops $start [expr {$start + $count - 1}]]]
+    set start [expr {$start + $count}]
+}
+set last_core [serpentine [lrange $core_flops $start end]]
+set last_ring [serpentine $ring_flops]
+if {![llength $last_core]} {
+    error "the ring flops ([llength $ring_flops]) fill more than the last chain"
+}
+
+# A chain must not end on a synchronizer's first stage: the last flop of
+# the chain that is none moves to the end.
+proc move_off_end {order} {
+    global first_stages
+    set index [expr {[llength $order] - 1}]
+    while {$index > 0 && [dict exists $first_stages [[lindex $order $index] getName]]} {
+        incr index -1
+    }
+    if {$index == [llength $order] - 1} { return $order }
+    if {$index == 0} { error "chain holds only synchronizer first stages" }
+    set tail [lindex $order $index]
+    concat [lreplace $order $index $index] [list $tail]
+}
+
+# ------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------
+
+# port_net is the one of scan_swap.tcl.
+proc connect_chain {chain order} {
+    global SCAN_IN_PORT SCAN_OUT_PORT
+    set block [ord::get_db_block]
+    set previous [port_net "$SCAN_IN_PORT\[$chain\]"]
+    foreach inst $order {
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            [$inst findITerm D] connect $previous
+            set previous [output_net $inst Q]
+        } else {
+            [$inst findITerm SI] connect $previous
+            set previous [output_net $inst QN]
+        }
+    }
+
+    # The scan output was tied low in the RTL: the tie cell goes.
+    set bterm [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        set driver [net_driver $old]
+        if {$driver ne "NULL" && ![string match *dbBTerm* $driver] &&
+            [string match TIE* [[[$driver getInst] getMaster] getName]] &&
+            [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $previous
+}
+
+# Lockup latch between the core and ring parts of the last chain, open
+# while the core clock is low, so that the ring flop takes the core
+# flop's value of the cycle before whatever the skew between the two
+# clocks in shift.
+set boundary [lindex $last_core end]
+set latch [odb::dbInst_create $block [$db findMaster $LOCKUP_LATCH] scan_lockup_latch]
+[$latch findITerm CLK] connect [[$boundary findITerm CLK] getNet]
+lassign [centre $boundary] x y
+$latch setLocation $x $y
+$latch setPlacementStatus PLACED
+
+set last_chain [concat $last_core [list $latch] $last_ring]
+lappend chains $last_chain
+
+set report [open [file join $::results_dir scan_chains.txt] w]
+set lengths {}
+for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
+    set order [move_off_end [lindex $chains $chain]]
+    connect_chain $chain $order
+    set flops [lsearch -all -inline -not -glob [lmap inst $order { [$inst getMaster] getName }] DLL*]
+    lappend lengths [llength $flops]
+    puts $report "chain $chain length [llength $flops]"
+    foreach inst $order { puts $report "  [$inst getName]" }
+}
+close $report
+global_connect
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest  [tcl::mathfunc::max {*}$lengths]
+puts "Scan: $SCAN_CHAINS chains of $shortest to $longest flops,\
+      [llength $ring_flops] ring flops behind a lockup latch,\
+      [dict size $first_stages] synchronizer first stages kept off the chain ends"
+if {$longest > (1.0 + $SCAN_LENGTH_SPREAD) * $shortest} {
+    error "scan chains differ by more than [expr {100 * $SCAN_LENGTH_SPREAD}] %"
+}
