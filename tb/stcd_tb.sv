@@ -1,0 +1,133 @@
+// ==========================================================================
+// stcd_tb.sv : self-checking top-level testbench of the STCD
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module stcd_tb;
+
+  import stcd_bench_pkg::*;
+
+  localparam real RING_NS = 20.0;
+
+  stcd_pins  pins ();
+  stcd_bench bench;
+
+  logic [7:0] scan_out;
+
+  stcd dut (
+    .clk            (pins.clk),
+    .rst_n          (pins.rst_n),
+    .smp_valid      (pins.smp_valid),
+    .smp_ready      (pins.smp_ready),
+    .smp_data       (pins.smp_data),
+    .smp_frame      (pins.smp_frame),
+    .bit_valid      (pins.bit_valid),
+    .bit_ready      (pins.bit_ready),
+    .bit_data       (pins.bit_data),
+    .bit_chan       (pins.bit_chan),
+    .ring_clk       (pins.ring_clk),
+    .ring_rst_n     (pins.ring_rst_n),
+    .ring_in_valid  (pins.ring_in_valid),
+    .ring_in_data   (pins.ring_in_data),
+    .ring_out_valid (pins.ring_out_valid),
+    .ring_out_data  (pins.ring_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+
+  realtime clk_rise_at  = -1.0;
+  realtime ring_rise_at = -1.0;
+
+  initial begin
+    pins.clk = 1'b0;
+    wait (bench != null);
+    forever begin
+      #(bench.period_ns / 2.0);
+      clk_rise_at = $realtime;
+      pins.clk    = 1'b1;
+      #(bench.period_ns / 2.0);
+      pins.clk = 1'b0;
+    end
+  end
+
+  // The ring clock starts at an odd offset and is asynchronous to clk.
+  initial begin
+    pins.ring_clk = 1'b0;
+    #(3.3 + 0.001 * $urandom_range(0, 5000));
+    forever begin
+      ring_rise_at  = $realtime;
+      pins.ring_clk = 1'b1;
+      #(RING_NS / 2.0);
+      pins.ring_clk = 1'b0;
+      #(RING_NS / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Clock edges
+  // ------------------------------------------------------------------------
+
+  always @(posedge pins.clk) begin
+    bench.core_edge();
+    pins.smp_valid <= bench.next_smp_valid;
+    pins.smp_data  <= bench.next_smp_data;
+    pins.smp_frame <= bench.next_smp_frame;
+    pins.bit_ready <= bench.next_bit_ready;
+  end
+
+  always @(posedge pins.ring_clk)
+    bench.ring_edge();
+
+  // ------------------------------------------------------------------------
+  // Handshake outputs change only at their clock's rising edge
+  // ------------------------------------------------------------------------
+
+  always @(pins.smp_ready)
+    if ($realtime > 0 && $realtime != clk_rise_at)
+      bench.fail($sformatf("smp_ready changed to %b between clk edges", pins.smp_ready));
+
+  always @(pins.bit_valid)
+    if ($realtime > 0 && $realtime != clk_rise_at)
+      bench.fail($sformatf("bit_valid changed to %b between clk edges", pins.bit_valid));
+
+  always @(pins.ring_out_valid)
+    if ($realtime > 0 && $realtime != ring_rise_at)
+      bench.fail($sformatf("ring_out_valid changed to %b between ring_clk edges", pins.ring_out_valid));
+
+  // ------------------------------------------------------------------------
+  // Watchdog
+  // ------------------------------------------------------------------------
+
+  initial begin
+    wait (bench != null);
+    while ($realtime < bench.watchdog_ns)
+      #1000;
+    bench.fail($sformatf("watchdog: test %s still running after %0.0f ns", bench.test_name, bench.watchdog_ns));
+    bench.finish_run();
+  end
+
+  // ------------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------------
+
+  initial begin
+    pins.rst_n         = 1'b0;
+    pins.ring_rst_n    = 1'b0;
+    pins.smp_valid     = 1'b0;
+    pins.smp_data      = '0;
+    pins.smp_frame     = '0;
+    pins.bit_ready     = 1'b0;
+    pins.ring_in_valid = 1'b0;
+    pins.ring_in_data  = '0;
+    bench = new(pins);
+    bench.run();
+  end
+
+endmodule
