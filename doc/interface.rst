@@ -50,11 +50,13 @@ until its next marker. A marker before sample ``N`` drops the partial frame,
 and the new frame takes its place in the same buffer half. ``smp_ready`` is
 low only in these cases:
 
-- while a lane has finished a frame and the other half of its buffer still holds a frame that has not been processed,
+- while a lane has finished its frame, or lacks only the last sample of it, and the other half of its buffer still holds a frame that has not been processed,
 - during a core reset, as section 6 gives.
 
 ``smp_ready`` does not depend on ``smp_valid`` or ``smp_frame`` in the same
-cycle.
+cycle. Because it is registered, it already falls when one more sample could
+finish the lane's frame, so a lane that pauses one sample short of the end
+holds the bus until its other half is free.
 
 3 Bit bus
 =========
@@ -104,7 +106,9 @@ Status   Meaning
 3        refused (address not mapped, value out of range, pilot bank in use)
 =======  ========================================================================
 
-Forwarded bytes leave one ``ring_clk`` cycle after they arrive. A response is
+Forwarded bytes leave two ``ring_clk`` cycles after they arrive, because the
+station reads the command byte before it passes on the hop count. A request
+for this station never appears on ``ring_out``. A response is
 sent only between packets. A packet that arrives while a response is being
 sent is held and sent after it, delayed by at most four cycles, and is never
 dropped or reordered. The station takes one request at a time. A request for

@@ -349,8 +349,8 @@ A frame's buffer half is free again once the recursion has read its last word.
 A marker that comes before sample ``N`` of the frame in progress drops that
 partial frame and restarts in the same half. Samples after ``N``, and samples
 after a core reset, are dropped until the next marker. ``smp_ready`` falls
-only while a lane has finished a frame and its other half still holds a frame
-that is not yet processed.
+only while a lane has finished a frame, or lacks only its last sample, and its
+other half still holds a frame that is not yet processed.
 
 With four lanes at 80 Mb/s a lane brings a frame every 5.3125 N cycles and the
 four frames take 4 N steps, so the block is idle a quarter of the time. The
