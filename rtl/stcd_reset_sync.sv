@@ -30,6 +30,6 @@ module stcd_reset_sync (
   assign rst_async_q = ~release_q[1];
 
   // test mode bypass
-  assign rst = scan_mode ? ~rst_n_in : reset_q[1];
+  assign rst = reset_q[1] | (scan_mode & ~rst_n_in);
 
 endmodule

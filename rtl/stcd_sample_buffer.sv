@@ -258,9 +258,9 @@ module stcd_sample_buffer (
     assign lane_marker[lane] = marker;
 
     // Checks
-    no_lost_word : assert property (@(posedge clk) disable iff (rst)
+    no_lost_word : assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                     !(word_done && hold_valid_q && !write_now));
-    no_busy_fill : assert property (@(posedge clk) disable iff (rst) !(take && busy_q[half_q]));
+    no_busy_fill : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take && busy_q[half_q]));
 
   end
 
