@@ -5,6 +5,9 @@
 SYNTH := gatesyn
 PNR   := laypnr
 
+# Every tool command that the make targets call
+TOOL_COMMANDS := $(SYNTH) $(PNR) eqcheck poppy
+
 # Versions enter the stages' content stamps, so that a new tool redoes
 # the stages that it runs.
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
