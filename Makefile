@@ -1,0 +1,57 @@
+# ==================================================================
+# Makefile : STCD block build, checks and sign-off
+# ==================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include tools/equiv.mk
+
+SIGNOFF_CONFIG := signoff/stcd.toml
+SIGNOFF_OUT    := $(BUILD)/signoff-runs
+
+.PHONY: all test mutants coverage ci-flow early signoff tools-present clean
+
+all: place
+
+# ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+
+# The landing test: lock, design description and every testbench run.
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
+
+# Mutants and coverage of the testbench
+MUTANT_CORES ?= 6
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(MUTANT_CORES) --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# ------------------------------------------------------------------
+# Flow checks of every landing
+# ------------------------------------------------------------------
+
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
+
+ci-flow: flow-check equivalence early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+tools-present:
+	@for tool in signoff verilator openroad klayout python3 $(TOOL_COMMANDS); do \
+	    command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	done
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(SIGNOFF_OUT)
