@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include tools/equiv.mk
+include flow/backend.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
 SIGNOFF_OUT    := $(BUILD)/signoff-runs
@@ -19,9 +20,9 @@ all: place
 # Function
 # ------------------------------------------------------------------
 
-# The landing test: lock, design description and every testbench run.
+# The landing test: lock, design description, every testbench run and coverage.
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/test
 
 # Mutants and coverage of the testbench
 MUTANT_CORES ?= 6
@@ -45,7 +46,7 @@ ci-flow: flow-check equivalence early
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff:
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
 tools-present:
@@ -54,4 +55,5 @@ tools-present:
 	done
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(SIGNOFF_OUT)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) $(ROUTE_DIR) \
+	    $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(SIGNOFF_OUT)

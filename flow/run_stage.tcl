@@ -67,7 +67,7 @@ proc check_supplies {} {
 
 # Constraints are read with queries that stop on a name or pattern that
 # matches nothing, where the timer alone would only warn.
-proc read_constraints {file} {
+proc read_constraints {file {mode ""}} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
         rename $query strict_$query
@@ -95,7 +95,8 @@ proc read_constraints {file} {
             strict_QUERY {*}$args
         }]
     }
-    set failed [catch {read_sdc $file} message]
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    set failed [catch {read_sdc {*}$options $file} message]
     foreach query $queries {
         rename $query {}
         rename strict_$query $query
@@ -129,18 +130,46 @@ proc check_constraints {} {
 # Design
 # ------------------------------------------------------------------
 
+# Floorplan and placement time the functional mode at the slow corner
+# alone.  From the clock tree on, both modes are timed at both corners,
+# as sign-off times them, so that hold in the shift mode is repaired
+# too.  Each timing view is written in a session of its own corner.
+switch -- $stage {
+    floorplan - place - view_slow { set libs $SLOW_LIB_FILES }
+    view_fast                     { set libs $FAST_LIB_FILES }
+    default                       { set libs [concat $SLOW_LIB_FILES $FAST_LIB_FILES] }
+}
+
 if {$stage eq "floorplan"} {
     read_lef $TECH_LEF
     foreach lef [concat $SC_LEFS $MACRO_LEFS] { read_lef $lef }
 } else {
     read_db $::env(INPUT_DB)
 }
-foreach lib $SLOW_LIB_FILES { read_liberty $lib }
+foreach lib $libs { read_liberty $lib }
 if {$stage eq "floorplan"} {
     read_verilog $::env(NETLIST)
     link_design $design
 }
-read_constraints $::env(SDC_FILE)
+
+proc read_modes {} {
+    read_constraints $::env(SDC_FILE) func
+    read_constraints $::env(SHIFT_SDC_FILE) shift
+}
+
+# Port budgets count from the mean clock arrival once the tree stands.
+# The clock tree stage reads the constraints again after building it.
+set ::clock_tree_built [expr {$stage ni {floorplan place cts}}]
+if {$stage in {floorplan place view_slow view_fast}} {
+    read_constraints $::env(SDC_FILE)
+} else {
+    read_modes
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $SLOW_LIB_FILES
+        define_scene ${mode}_fast -mode $mode -liberty $FAST_LIB_FILES
+    }
+    set_mode func
+}
 source $SET_RC_TCL
 set_layer_rc -layer M8 -resistance $M8_RESISTANCE
 set_layer_rc -layer M9 -resistance $M9_RESISTANCE
@@ -152,6 +181,83 @@ proc set_layers {} {
     set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_ADJUSTMENT
     set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER \
                        -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+}
+
+# ------------------------------------------------------------------
+# Stage results and reports
+# ------------------------------------------------------------------
+
+# The DEF goes to sign-off and to OpenROAD, which cannot read this .odb,
+# and the netlist, without taps and fillers, to the equivalence check.
+# Routed stages save before extraction, which drops the router's patches.
+proc save_results {} {
+    global stage results_dir design TAP_CELL FILL_CELLS
+    if {$stage in {place finish}} {
+        write_verilog -remove_cells [concat [list $TAP_CELL] $FILL_CELLS] $results_dir/$design.v
+    }
+    write_def $results_dir/$design.def.tmp
+    write_db $results_dir/$design.odb.tmp
+    file rename -force $results_dir/$design.def.tmp $results_dir/$design.def
+    file rename -force $results_dir/$design.odb.tmp $results_dir/$design.odb
+    set ::results_saved 1
+}
+set ::results_saved 0
+
+# Violations that the router left, from its report
+proc router_violations {report} {
+    set count 0
+    if {[file exists $report]} {
+        set stream [open $report]
+        foreach line [split [read $stream] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} { incr count }
+        }
+        close $stream
+    }
+    puts "Route: $count violations left by the router, see $report"
+    return $count
+}
+
+proc share_of_slvt {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    }
+    expr {$cells ? 100.0 * $slvt / $cells : 0.0}
+}
+
+# Setup and hold in each mode at each corner, the share of SLVT cells
+# and the worst paths, under a label that names the step.
+proc report_step {label} {
+    global results_dir SLVT_LIMIT_PCT
+    set summary {}
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        lappend summary [format "%s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+        report_checks -path_delay max -scenes $corner -group_path_count 5 \
+            > $results_dir/${label}_setup_$corner.rpt
+        report_checks -path_delay min -scenes $corner -group_path_count 5 \
+            > $results_dir/${label}_hold_$corner.rpt
+    }
+    puts "Timing $label: [join $summary {; }]"
+    set slvt [share_of_slvt]
+    puts [format "Cells $label: SLVT %.1f %% of cells, at most %g %%" $slvt $SLVT_LIMIT_PCT]
+    if {$slvt > $SLVT_LIMIT_PCT} {
+        error [format "SLVT is %.1f %% of cells, over %g %%" $slvt $SLVT_LIMIT_PCT]
+    }
+    set limits $results_dir/${label}_limits.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits
+    set stream [open $limits]
+    set over [regexp -all {VIOLATED} [read $stream]]
+    close $stream
+    puts "Limits $label: $over pins over their slew, capacitance or fanout limit"
+    report_design_area
 }
 
 # ------------------------------------------------------------------
@@ -178,17 +284,36 @@ switch $stage {
         foreach net [list $PWR_NET $GND_NET] { check_power_grid -net $net }
         check_constraints
     }
+    cts {
+        set_layers
+        source $flow_dir/cts.tcl
+        check_supplies
+        check_constraints
+    }
+    groute - route {
+        set_layers
+        source $flow_dir/route.tcl
+    }
+    eco {
+        set_layers
+        source $flow_dir/eco.tcl
+        check_supplies
+    }
+    finish {
+        set_layers
+        source $flow_dir/finish.tcl
+        check_supplies
+        foreach net [list $PWR_NET $GND_NET] { check_power_grid -net $net }
+    }
+    view_slow - view_fast {
+        source $flow_dir/views.tcl
+    }
     default {
         error "unknown stage $stage"
     }
 }
 
-# The DEF goes to sign-off and to OpenROAD, which cannot read this .odb,
-# and the netlist, without taps, to the equivalence check.
-if {$stage eq "place"} {
-    write_verilog -remove_cells [list $TAP_CELL] $results_dir/$design.v
+# The timing views change no layout.
+if {!$::results_saved && $stage ni {view_slow view_fast}} {
+    save_results
 }
-write_def $results_dir/$design.def.tmp
-write_db $results_dir/$design.odb.tmp
-file rename -force $results_dir/$design.def.tmp $results_dir/$design.def
-file rename -force $results_dir/$design.odb.tmp $results_dir/$design.odb

@@ -41,6 +41,10 @@ proc corner_libs {corner} {
 }
 set SLOW_LIB_FILES [concat [corner_libs SS] $MACRO_LIBS]
 
+# Fast corner, for hold from the clock tree on.  The RAMs have one view,
+# which serves both corners under the constraints' derate.
+set FAST_LIB_FILES [concat [corner_libs FF] $MACRO_LIBS]
+
 # Cells that layout may not add.  DFFHQx4 has no scan twin, clock gates
 # and latches come only from the RTL and the scan scripts, and RVT stands
 # in the libraries only as the ports' driver.
@@ -153,3 +157,85 @@ set RING_CLOCK_PORT    ring_clk
 # The scan_en buffer tree: loads on one net, and its buffer
 set SCAN_ENABLE_FANOUT 32
 set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Clock wires are estimated as M5, on which the tree is routed, and not
+# at the platform's blended value, which is nearly three times as
+# resistive.  LVT cells only, so that the tree takes nothing from the
+# share of SLVT.
+set CTS_WIRE_LAYER     M5
+set CTS_BUFFERS        {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_ROOT_BUFFER    BUFx16f_ASAP7_75t_L
+set CTS_SINK_CLUSTER   24
+set CTS_SINK_DIAMETER  20
+set CTS_MAX_SKEW       30
+set CTS_MAX_SINK_SLEW  60
+
+# RAM clock pins, taken off the clock before the tree and hung on it
+# after, beside the registers that drive the RAM
+set RAM_CLOCK_PIN      clk
+set RAM_CLOCK_BUFFER   BUFx8_ASAP7_75t_L
+set RAM_CLOCK_LEAD     120
+set RAM_CLOCK_WINDOW   60
+
+# Module of the state array, whose skew is reported on its own
+set STATE_ARRAY        u_state_array
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+set PORT_BUFFER             BUFx4_ASAP7_75t_L
+set SCAN_ENABLE_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set SCAN_ENABLE_ROOT_GROUPS 4
+
+# Margins in ps, for the extraction still to come
+set SETUP_MARGIN       10
+set HOLD_MARGIN        10
+set SLVT_LIMIT_PCT     28
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set ROUTE_END_ITERATION 64
+set EXTRACTION_RULES    $PLATFORM_DIR/rcx_patterns.rules
+
+# ------------------------------------------------------------------
+# ECO on the routed layout
+# ------------------------------------------------------------------
+
+# Margins in ps on extracted wires, which sign-off extracts again
+set ECO_SETUP_MARGIN   5
+set ECO_HOLD_MARGIN    5
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+
+# Decap cells first, then fillers for the gaps under their width.  A gap
+# beside an SLVT cell takes an SLVT filler, whose implant matches.
+set FILL_CELLS {
+    DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L   DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L    FILLERxp5_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+    DECAPx2_ASAP7_75t_SL  DECAPx1_ASAP7_75t_SL
+    FILLER_ASAP7_75t_SL   FILLERxp5_ASAP7_75t_SL
+}
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# The platform's KLayout technology holds the LEF/DEF layer map.  The
+# RAMs come without a layout and stay empty cells.
+set KLAYOUT_TECH  $PLATFORM_DIR/KLayout/asap7.lyt
+set CELL_GDS      [list \
+                      $PLATFORM_DIR/gds/asap7sc7p5t_28_L_220121a.gds \
+                      $PLATFORM_DIR/gds/asap7sc7p5t_28_SL_220121a.gds \
+                      $PLATFORM_DIR/gds/asap7sc7p5t_28_R_220121a.gds]
+set EMPTY_CELLS   {fakeram.*}
