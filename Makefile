@@ -8,6 +8,8 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/equiv.mk
 include flow/backend.mk
+include tools/checks.mk
+include flow/own_checks.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
 SIGNOFF_OUT    := $(BUILD)/signoff-runs
@@ -41,13 +43,18 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_NAME).def --out $(SIGNOFF_OUT)/early
 
 ci-flow: flow-check equivalence early
+	@$(MAKE) --no-print-directory scan-flush
+	@$(MAKE) --no-print-directory reset-xcheck
 
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# The sign-off command, then the project's own checks, whatever the
+# command's verdict
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 tools-present:
 	@for tool in signoff verilator openroad klayout python3 $(TOOL_COMMANDS); do \

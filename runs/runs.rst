@@ -16,6 +16,7 @@ Run    Commit     Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
 R01    aa52164    synthesis        --        --         --        --         --     7,965 um2     ``r01_first_synthesis.rst``
 R02    aa52164    placement        +86.5     0          --        --         --     16,107 um2    ``r02_first_placement.rst``
+R03    work tree  sign-off         +108.1    0          +10.0     0          0      17,030 um2    ``r03_first_route_and_signoff.rst``
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
 
 The cell area of R02 includes the macros, taps and scan buffers, as the
