@@ -428,3 +428,64 @@ Every flip-flop is a scan flip-flop. Every register group with an enable is
 clocked through a clock gate whose enable is the group's enable ORed with the
 domain's reset, so a reset always reaches it. The gate's test enable is
 ``scan_en``. ``scan_mode`` holds the reset synchronisers transparent.
+
+8 Floorplan
+===========
+
+The block is one flat macro. Its outline is a 3:2 rectangle with the long
+side south, sized for 53% utilization of cells and macros at the first
+floorplan. The regions follow the data flow from the two wide buses on the
+south edge to the state array at the centre.
+
+=====================================  ==================================================
+Region                                 Place
+=====================================  ==================================================
+Sample RAMs                            south-west, flush with the south edge, two facing
+                                       pairs (MY, R0) with a 14 um channel in each pair
+Input path and lane packers            in the two channels (lanes 0 and 1 west, 2 and 3 east)
+Read multiplexer, estimator            above the sample RAMs
+State array                            east of centre, ACS registers in its middle
+Survivor RAMs and trace-back           east of the state array, two facing pairs
+Output FIFO and bit packer             south-east, above the bit bus pins
+Ring station and registers             north-west, beside the ring pins
+=====================================  ==================================================
+
+The south edge carries 106 pins in the order of the committed pin-order
+file, the sample bus under the sample RAMs and the bit bus under the output
+logic. The west edge carries the ring, its clock and reset, and scan (38
+pins). The north edge carries ``clk`` and ``rst_n``. Signals route on M1 to
+M7. M1 rails, M5 and M6 straps, M5 straps over the RAMs to their M4 supply
+pins and M7 straps form the block's grid, and M8 and M9 carry the supply pins
+at the top's pitch.
+
+The clock enters on the north edge. The register tree is balanced over the
+whole block, and the RAM clock pins are hung on it near the registers that
+they serve, about 70 to 120 ps early, instead of on a tree of their own.
+
+9 Sizes and margins
+===================
+
+The main sizes and margins are derived below.
+
+- **Outline.** At the first synthesis of 16 states the cells take 7,975 um2
+  and the eight RAMs 7,022 um2 (4 x 16.72 x 84.0 plus 4 x 8.36 x 42.0). At
+  53% the core is 28,300 um2, which a 3:2 outline gives as about
+  206 x 137 um, or 212 x 141 um of die with the core margin.
+- **ACS loop.** The period of 1,176 ps less 35 ps of uncertainty and the
+  5% late derate on the launching and capturing paths leaves about 1,000 ps
+  for clock-to-output, logic, wire and setup. The loop holds one 10-bit
+  adder, six compares of four candidates, the decision fan-out to 110 bits
+  and a 4:1 multiplexer, about 550 ps before wires.
+- **Port budgets.** The sample bus has 1,176 - 530 - 35 = 611 ps from the pin
+  to the first register, and the bit bus 1,176 - 470 - 35 = 671 ps from the
+  last register to the pin, so every bus port is registered next to its pin.
+- **Sample RAM ports.** A RAM is written once per 8 beats of its lane and
+  read once per 8 steps while its channel runs, so at most 2 of 8 cycles are
+  taken and the estimator's 8 reads a frame find free cycles within a few
+  words.
+- **Output FIFO.** A frame gives at most 15 words, 2 of them from the tail
+  after the next frame has started. 20 words hold a frame's reservation, the
+  previous frame's tail and a margin of 3, so back-to-back frames never wait
+  for credits while ``bit_ready`` is high.
+- **IR drop.** 3% of 0.63 V is 18.9 mV on each rail, shared between the
+  block and the top's mesh above its M8 and M9 pins.
