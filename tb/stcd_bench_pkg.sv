@@ -186,6 +186,12 @@ package stcd_bench_pkg;
     int          clean_frames;
     int          clean_frames_wrong;
 
+    // Channel order, checked while every frame since the core reset became
+    // ready in the same beat as one frame of each other lane
+    bit          order_armed;
+    int          order_next;
+    int          beat_completions;
+
     // Throughput record, in output order
     longint      finish_cycle [$];
     int          finish_steps [$];
@@ -231,6 +237,7 @@ package stcd_bench_pkg;
 
       frame.complete_cycle = cycle;
       frame.index          = done_frames[frame.channel].size();
+      beat_completions++;
       if (frame.index >= 255)
         fail($sformatf("channel %0d passed 255 frames, readback counts would wrap", frame.channel));
       done_frames[frame.channel].push_back(frame);
@@ -310,7 +317,8 @@ package stcd_bench_pkg;
 
       if (!(vif.smp_valid === 1'b1 && vif.smp_ready === 1'b1))
         return;
-      beat_shown = 1'b0;
+      beat_shown       = 1'b0;
+      beat_completions = 0;
       for (int c = 0; c < 4; c++) begin
         entry = lane_beats[c].pop_front();
         if (entry[16]) begin
@@ -323,6 +331,10 @@ package stcd_bench_pkg;
           lane_sample(c, entry[15:0]);
         end
       end
+
+      // Lanes out of step make the order depend on when each choice is made.
+      if (beat_completions != 0 && beat_completions != 4)
+        order_armed = 1'b0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -366,6 +378,9 @@ package stcd_bench_pkg;
         end
         out_frame = done_frames[c][out_next[c]];
         out_next[c]++;
+        if (order_armed && c != order_next)
+          fail($sformatf("frame of channel %0d came out where round-robin order gives channel %0d", c, order_next));
+        order_next = (c + 1) % 4;
       end
 
       frame = out_frame;
@@ -484,6 +499,8 @@ package stcd_bench_pkg;
       out_frame      = null;
       ring_transfers = 0;
       beat_shown     = beat_shown && keep_on_reset;
+      order_armed    = 1'b1;
+      order_next     = 0;
     endfunction
 
     function void track_core_reset();
@@ -1355,6 +1372,44 @@ package stcd_bench_pkg;
       end
     endtask
 
+    // With scan_mode high the synchronisers are transparent, so smp_ready
+    // and ring_out_valid must fall with their reset pins, not two edges later.
+    // Both domains are reset because scan_mode also opens every clock gate.
+    task test_mode_reset();
+      fork
+        ring_forward(8'h02, 8'h01, REG_STEP, 8'h3C);
+        begin
+          do begin
+            @(posedge vif.ring_clk);
+            #0.01;
+          end while (vif.ring_out_valid !== 1'b1);
+          #(1.0 + 0.001 * $urandom_range(0, 15000));
+          @(negedge vif.clk);
+          vif.scan_mode  = 1'b1;
+          vif.rst_n      = 1'b0;
+          vif.ring_rst_n = 1'b0;
+          core_reset_edges.push_back($realtime);
+          note("scan_mode high, rst_n and ring_rst_n low");
+          #0.01;
+          if (vif.smp_ready !== 1'b0)
+            fail("smp_ready did not fall at once with rst_n in test mode");
+          if (vif.ring_out_valid !== 1'b0)
+            fail("ring_out_valid did not fall at once with ring_rst_n in test mode");
+        end
+      join
+      wait_ring(4);
+      vif.scan_mode = 1'b0;
+      note("scan_mode low");
+      ring_reset_rise();
+      core_reset_rise();
+      wait_core_reset_end();
+      wait_ring_reset_end();
+      forward_bytes.delete();
+      forward_cycle.delete();
+      forward_maybe.delete();
+      #400;
+    endtask
+
     // Makes the count of completed ring transfers odd
     task odd_transfers();
       if (ring_transfers % 2 == 0)
@@ -1775,6 +1830,44 @@ package stcd_bench_pkg;
       end
       read_all_registers();
 
+      // Back-to-back packets across the end of a ring reset. The station
+      // finds the boundaries from where ring_in_valid rose, and every packet
+      // that begins after the reset has ended must pass.
+      ring_take();
+      ring_phase();
+      ring_reset_fall();
+      wait_ring(4);
+      fork
+        begin
+          wait_ring(6 + $urandom_range(0, 3));
+          ring_reset_rise();
+        end
+        for (int k = 0; k < 8; k++) begin
+          bytes = '{8'h01, 8'h01, 8'(8'h60 + k), 8'h2D};
+          foreach (bytes[m]) begin
+            @(negedge vif.ring_clk);
+            if (m == 0) begin
+              forward_bytes.push_back({8'h00, bytes[1], bytes[2], bytes[3]});
+              forward_cycle.push_back(ring_cycle + 1);
+              forward_maybe.push_back(ring_resetting || vif.ring_rst_n !== 1'b1);
+            end
+            vif.ring_in_valid = 1'b1;
+            vif.ring_in_data  = bytes[m];
+          end
+        end
+      join
+      @(negedge vif.ring_clk);
+      vif.ring_in_valid = 1'b0;
+      vif.ring_in_data  = 8'h00;
+      wait_ring(12);
+      foreach (forward_bytes[k])
+        if (!forward_maybe[k])
+          fail($sformatf("packet %h that began after the ring reset did not come out", forward_bytes[k]));
+      forward_bytes.delete();
+      forward_cycle.delete();
+      forward_maybe.delete();
+      ring_give();
+
       // the core ran on throughout
       frames_before = frames_checked;
       readback_start();
@@ -1788,7 +1881,8 @@ package stcd_bench_pkg;
         fail("no frames came out after the ring resets");
     endtask
 
-    // Core resets alone, with ring traffic in and around them
+    // Core resets with ring traffic in and around them, then both resets in
+    // test mode
     task test_core_reset();
       int          status;
       logic [7:0]  value;
@@ -1906,6 +2000,16 @@ package stcd_bench_pkg;
       readback_all();
       if (frames_checked <= frames_before)
         fail("no frames came out after the core resets");
+
+      // both resets in test mode, then registers and frames as after any reset
+      test_mode_reset();
+      read_all_registers();
+      configure(1, 0, 6, 0);
+      frames_before = frames_checked;
+      send_frames(1);
+      wait_drain();
+      if (frames_checked != frames_before + 4)
+        fail($sformatf("%0d frames checked after the test-mode reset, 4 sent", frames_checked - frames_before));
     endtask
 
     // bit_ready low across frame ends at several FIFO levels
@@ -2069,6 +2173,9 @@ package stcd_bench_pkg;
       readback_running    = 1'b0;
       readback_stop       = 1'b0;
       out_frame           = null;
+      order_armed         = 1'b1;
+      order_next          = 0;
+      beat_completions    = 0;
       for (int c = 0; c < 4; c++) begin
         frames_left[c]  = 0;
         lane_gap[c]     = 0;

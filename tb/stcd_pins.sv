@@ -22,5 +22,6 @@ interface stcd_pins;
   logic [7:0]  ring_in_data;
   logic        ring_out_valid;
   logic [7:0]  ring_out_data;
+  logic        scan_mode;
 
 endinterface

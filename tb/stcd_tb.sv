@@ -15,9 +15,29 @@ module stcd_tb;
 
   logic [7:0] scan_out;
 
+  // With scan_mode free the reset pins reach the handshake outputs without a
+  // flip-flop, and the simulator re-runs that logic on every write to an
+  // interface member, so the time step never settles. The design therefore
+  // takes these three pins through copies that change only with the value.
+  logic dut_rst_n      = 1'b0;
+  logic dut_ring_rst_n = 1'b0;
+  logic dut_scan_mode  = 1'b0;
+
+  always @(pins.rst_n)
+    if (dut_rst_n !== pins.rst_n)
+      dut_rst_n = pins.rst_n;
+
+  always @(pins.ring_rst_n)
+    if (dut_ring_rst_n !== pins.ring_rst_n)
+      dut_ring_rst_n = pins.ring_rst_n;
+
+  always @(pins.scan_mode)
+    if (dut_scan_mode !== pins.scan_mode)
+      dut_scan_mode = pins.scan_mode;
+
   stcd dut (
     .clk            (pins.clk),
-    .rst_n          (pins.rst_n),
+    .rst_n          (dut_rst_n),
     .smp_valid      (pins.smp_valid),
     .smp_ready      (pins.smp_ready),
     .smp_data       (pins.smp_data),
@@ -27,13 +47,13 @@ module stcd_tb;
     .bit_data       (pins.bit_data),
     .bit_chan       (pins.bit_chan),
     .ring_clk       (pins.ring_clk),
-    .ring_rst_n     (pins.ring_rst_n),
+    .ring_rst_n     (dut_ring_rst_n),
     .ring_in_valid  (pins.ring_in_valid),
     .ring_in_data   (pins.ring_in_data),
     .ring_out_valid (pins.ring_out_valid),
     .ring_out_data  (pins.ring_out_data),
     .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_mode      (dut_scan_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
   );
@@ -89,16 +109,17 @@ module stcd_tb;
   // Handshake outputs change only at their clock's rising edge
   // ------------------------------------------------------------------------
 
+  // In test mode the resets bypass their synchronisers and reach these at once.
   always @(pins.smp_ready)
-    if ($realtime > 0 && $realtime != clk_rise_at)
+    if ($realtime > 0 && $realtime != clk_rise_at && pins.scan_mode !== 1'b1)
       bench.fail($sformatf("smp_ready changed to %b between clk edges", pins.smp_ready));
 
   always @(pins.bit_valid)
-    if ($realtime > 0 && $realtime != clk_rise_at)
+    if ($realtime > 0 && $realtime != clk_rise_at && pins.scan_mode !== 1'b1)
       bench.fail($sformatf("bit_valid changed to %b between clk edges", pins.bit_valid));
 
   always @(pins.ring_out_valid)
-    if ($realtime > 0 && $realtime != ring_rise_at)
+    if ($realtime > 0 && $realtime != ring_rise_at && pins.scan_mode !== 1'b1)
       bench.fail($sformatf("ring_out_valid changed to %b between ring_clk edges", pins.ring_out_valid));
 
   // ------------------------------------------------------------------------
@@ -126,6 +147,7 @@ module stcd_tb;
     pins.bit_ready     = 1'b0;
     pins.ring_in_valid = 1'b0;
     pins.ring_in_data  = '0;
+    pins.scan_mode     = 1'b0;
     bench = new(pins);
     bench.run();
   end
