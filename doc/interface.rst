@@ -223,7 +223,10 @@ A **ring reset** (``ring_rst_n`` low) clears the ring station. ``ring_out_valid`
 falls right after the second rising edge of ``ring_clk`` after ``ring_rst_n``
 falls, and the station forwards and answers nothing until the reset ends, four
 edges after ``ring_rst_n`` rises. A request without a response is dropped. The
-core, its registers and its traffic are not affected.
+core, its registers and its traffic are not affected. The station counts packet bytes from
+the cycle in which ``ring_in_valid`` rises, also during a ring reset, so a
+packet that begins after the reset has ended is taken even when
+``ring_in_valid`` has stayed high since before it.
 
 The request and acknowledge toggles between the domains never create a
 request or an acknowledge when either domain leaves reset. After either reset
@@ -236,7 +239,9 @@ its synchronised toggle for one more cycle before it is armed again.
 
 ``scan_mode`` high holds every clock gate open through its test enable and
 makes the reset synchronisers transparent, so ``rst_n`` and ``ring_rst_n``
-reset the logic directly. With ``scan_en`` high the eight chains shift from
+reset the logic directly. ``smp_ready``, ``bit_valid`` and ``ring_out_valid``
+then fall as soon as their reset pin falls, and the rule of section 6 that
+they change only just after a clock edge holds with ``scan_mode`` low. With ``scan_en`` high the eight chains shift from
 ``scan_in`` to ``scan_out`` on the rising edge. In the ``shift`` mode both
 clock ports carry the tester's 100 MHz clock. The ring-domain flip-flops form
 the tail of chain 7 behind a lockup latch. The RTL ties ``scan_out`` low,

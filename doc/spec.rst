@@ -337,7 +337,7 @@ samples are in the RAM.
 The sequencer chooses the next frame when the pilot estimator is free and a
 ready frame exists that has not been chosen. It takes the channels in
 round-robin order, starting after the channel chosen last, and within a
-channel the older frame. The choice, the buffer half and the tag are stored
+channel the older frame. After a core reset the order starts at channel 0. The choice, the buffer half and the tag are stored
 with the seeds, and only that frame starts next. It starts at the step after
 the running frame's last step, or at once if none runs, when its estimate is
 done and the output FIFO has room for all its words. Room is a credit count:
