@@ -1,0 +1,122 @@
+.. ==========================================================================
+.. verification.rst : testbench runs, coverage, mutants and own checks
+.. ==========================================================================
+
+===========================
+STCD verification
+===========================
+
+1 Testbench
+===========
+
+The top-level testbench (``tb/``) is written from the specification. It has
+its own transmitter and channel model for four channels, drives the sample
+bus, the bit bus and the register ring, and compares every output word and
+every ring readback with the reference model (``model/stcd_model_pkg.sv``),
+frame by frame. Checks that hold in every run are the handshake and reset
+assertions (no transfer from the third edge after a reset pin falls until
+the reset ends, handshake outputs change only just after their clock edge,
+a waiting bit word holds), the rule for ``smp_ready``, the round-robin order
+of frames that become ready together, and the absence of stray ring bytes.
+
+The twelve runs are listed below. Together they take about 15 s in the
+sign-off's build.
+
+================================  ===========================================================
+Run                               Content
+================================  ===========================================================
+``workload``                      saturated four-channel workload, N = 1,024, P = 64, prints
+                                  ``steps_per_cycle`` and ``capacity_mbps``; activity for power
+``saturated +n=128``, ``+n=256``  the same at short frames, figures checked in the bench
+``paced``                         every lane at 80 Mb/s, N = 128, smp_ready never falls
+``snr``                           noiseless and noisy channels, delay drift
+``config``                        STEP, N, P, bank, pilot and KA/KB writes and COMMIT at random
+                                  phases during traffic, continuous readback
+``ring``                          every register, refusals, forwarding, a packet meeting a
+                                  response, a cut packet, overrun, a pilot bank in use
+``ring_reset``                    ring reset after a request and after an odd number of writes,
+                                  a packet that begins as the reset ends, access right after
+``core_reset``                    long and 10 ns core resets after an odd number of requests,
+                                  accesses during and right after, reset with words in the
+                                  FIFO, a test-mode reset step
+``backpressure``                  bit_ready low across frame ends at several FIFO levels
+``pilot``                         P = 960, N = 128 with P = 64, P = 448
+``frames``                        early markers, samples after N, lanes ready out of order,
+                                  COMMIT while frames are buffered
+================================  ===========================================================
+
+2 Coverage and mutants
+======================
+
+The sign-off command's coverage check reached 99.8% of the RTL's lines and
+99.7% of its branches over the twelve runs (run on commit aed2346).
+
+The mutant check caught 29 of 30 mutants over all modules and 17 of 20 in
+control logic (run on commit 9265ce6). Of the seven survivors of the first
+draw, three got tests that catch them. The other four change no port
+behaviour under any input, for the reasons below.
+
+===========================================  ==================================================
+Survivor                                     Why no port can show it
+===========================================  ==================================================
+request synchroniser's first stage           only the XOR of the synchronised toggle and its
+inverted (``stcd_sync2``)                    previous value is used, so every edge is the same
+``step_first`` set by the reset              it reaches only registers that load on a valid
+(``stcd_frame_sequencer``)                   step or the reset, and the first valid step after
+                                             a reset is always a frame's first step
+``b2_first`` set by the reset                the pulse travels with every valid low, and every
+(``stcd_state_array``)                       consumer loads only on its valid or the reset
+trace job channel always loaded              the channel changes only when a new job is
+(``stcd_block_trace``)                       loaded, at least 68 cycles after the last word of
+                                             the previous channel
+===========================================  ==================================================
+
+3 Own checks
+============
+
+The checks below are the project's own, for targets that the sign-off
+command does not measure. Each was seen to fail on the bad input kept under
+``tests/cases/``.
+
+==============================  ==================================================  ======================
+Check                           Content                                             Target
+==============================  ==================================================  ======================
+``check-floorplan``             settings, outline, utilization, macro orientation,  ``make ci-flow``,
+                                keep-outs, pin sides and order, layers, Vt mix,     ``make signoff``
+                                chains and their lengths
+``check-loops``                 worst setup slack of each ACS state's loop          ``make signoff``
+``check-vt``                    SLVT share of cells                                 ``make signoff``
+``check-clocks``                skew and insertion over all registers and at the    ``make signoff``
+                                port registers
+``scan-flush``                  a pattern with a marker through every chain         ``make ci-flow``,
+                                                                                    ``make signoff``
+``reset-xcheck``                four-state run from power-up, no handshake output   ``make ci-flow``,
+                                unknown after the reset                             ``make signoff``
+``equivalence``                 placed netlist proved equal to the RTL from reset   ``make ci-flow``
+==============================  ==================================================  ======================
+
+4 Known weaknesses
+==================
+
+- The specified algorithm does not decode every frame exactly at high SNR.
+  Truncated LMS updates bias the gains down, which costs bits on long frames
+  from ``mu = 8``, and at ``mu`` of 6 and 7 about 0.3 to 0.7% of noiseless
+  frames still lose a few bits right after the pilot. The seed delay is an
+  unnormalised correlation peak and is one eighth off in about half the
+  frames. The testbench therefore bounds the high-SNR check (no more than one
+  frame in 20 may differ from the transmitted bits, none by over 40%), while
+  every frame must equal the model.
+- The 8-state form decodes with errors when antenna B's pulse has three taps,
+  because it drops the third. It is kept in the RTL but is not the chosen
+  size.
+- The testbench holds frame markers while a COMMIT is in flight, so a COMMIT
+  in the same cycle as a marker beat is not exercised. Where the timing
+  leaves the outcome open (a status within 400 ns of a core reset, a pilot
+  write near a bank's release) it accepts either answer.
+- The equivalence check gives no answer, which fails, rather than a witness
+  for faults deep in the state array; only a fault at a port was seen to give
+  a difference.
+- The four-state reset check is X-optimistic on RTL, covers both resets
+  together at one phase, and leaves single resets to the testbench.
+- The scan flush is a zero-delay run. Shift-mode timing is left to the
+  sign-off's timing check.
