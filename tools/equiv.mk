@@ -11,7 +11,8 @@ EQUIV_BAD_EDIT := tests/cases/equiv_bad/invert_smp_ready.sed
 # takes nearly four before its trace is found, so the budget is seven.
 EQUIV_BUDGET_S ?= 420
 
-# Scan outputs are rewired in the layout and are not compared.
+# Scan outputs are rewired in the layout and are not compared.  Their
+# port buffers stay in the copy of the netlist, with open outputs.
 EQUIV_REMOVED_PORT := scan_out
 
 # The layout's slow-corner libraries hold every cell of the netlist and
@@ -44,6 +45,7 @@ equivalence-inputs: $(PLACE_DB)
 	@sed -e '/^ *$(EQUIV_REMOVED_PORT),$$/d' \
 	     -e '/^ *output \[[0-9]*:0\] $(EQUIV_REMOVED_PORT);$$/d' \
 	     -e '/^ *assign $(EQUIV_REMOVED_PORT)\[/d' \
+	     -e 's/($(EQUIV_REMOVED_PORT)\[[0-9]*\])/()/' \
 	     $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	@! grep -qw "$(EQUIV_REMOVED_PORT)" $(EQUIV_DIR)/in/net.v \
 	    || { echo "$(EQUIV_REMOVED_PORT) is still in the netlist copy"; exit 1; }

@@ -42,5 +42,5 @@ endef
 # a Tcl script of OpenROAD commands, whose PASS and FAIL lines are shown.
 define run_check
 env $(3) $(PNR) -exit -no_splash $(1) > $(2) 2>&1; status=$$?; \
-    grep -E "^(PASS|FAIL|CHECK)" $(2); exit $$status
+    grep -E "^(PASS|FAIL|CHECK)|^[a-z_]+: (PASS|FAIL)" $(2); exit $$status
 endef
