@@ -13,7 +13,7 @@ proc count_instances {pattern} {
     return $count
 }
 
-set scan_enable_buffers [count_instances scan_enable_buffer_*]
+set scan_enable_buffers [count_instances scan_enable_*]
 
 # ------------------------------------------------------------------
 # Placement timing
@@ -21,74 +21,6 @@ set scan_enable_buffers [count_instances scan_enable_buffer_*]
 
 estimate_parasitics -placement
 report_step placement
-
-# ------------------------------------------------------------------
-# Port buffers
-# ------------------------------------------------------------------
-
-# Every port that switches meets one buffer and nothing else.  The clock
-# ports get the roots of their trees.
-buffer_ports -buffer_cell $PORT_BUFFER
-
-# buffer_ports leaves scan_en, held in both modes, to its tree, whose
-# first level hangs on the port across the whole die, at twice the slew
-# limit.  A buffer at the pin drives one at the centre of that level,
-# which drives a buffer for each group of it along x, so that no wire of
-# the net crosses more than half the die.  The tree is under dont_touch,
-# which is lifted while these buffers are made.
-proc load_centre {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
-# A buffer on net, placed at x y, that takes over the loads iterms
-proc buffer_loads {net iterms name x y} {
-    global SCAN_ENABLE_ROOT_BUFFER
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SCAN_ENABLE_ROOT_BUFFER] $name]
-    set driven [odb::dbNet_create $block $name]
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $driven
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $driven
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $driven
-}
-
-set scan_enable_port [$block findBTerm $SCAN_ENABLE_PORT]
-set port_net [$scan_enable_port getNet]
-set first_level {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} { lappend first_level $iterm }
-}
-unset_dont_touch [get_nets [$port_net getName]]
-unset_dont_touch [get_cells scan_enable_buffer_*]
-
-set pin_box [$scan_enable_port getBBox]
-set root_net [buffer_loads $port_net $first_level scan_enable_root [$pin_box xMax] [$pin_box yMin]]
-set centre_net [buffer_loads $root_net $first_level scan_enable_centre {*}[load_centre $first_level]]
-
-set first_level [lsort -integer -index 1 [lmap iterm $first_level {
-    list $iterm [[[$iterm getInst] getBBox] xMin]
-}]]
-set per_group [expr {int(ceil(double([llength $first_level]) / $SCAN_ENABLE_ROOT_GROUPS))}]
-for {set start 0} {$start < [llength $first_level]} {incr start $per_group} {
-    set group [lmap entry [lrange $first_level $start [expr {$start + $per_group - 1}]] { lindex $entry 0 }]
-    buffer_loads $centre_net $group scan_enable_group_[expr {$start / $per_group}] {*}[load_centre $group]
-}
-global_connect
-set_dont_touch [get_nets [list [$port_net getName] scan_enable_root scan_enable_centre scan_enable_group_*]]
-set_dont_touch [get_cells [list scan_enable_buffer_* scan_enable_root scan_enable_centre scan_enable_group_*]]
-detailed_placement
 
 # ------------------------------------------------------------------
 # RAM clock pins off the clock
@@ -227,7 +159,7 @@ foreach clock_pin $ram_clocks {
 }
 detailed_placement
 
-if {[count_instances scan_enable_buffer_*] != $scan_enable_buffers} {
+if {[count_instances scan_enable_*] != $scan_enable_buffers} {
     error "the scan_en tree changed in the clock tree step"
 }
 

@@ -23,16 +23,16 @@ LOOP_FROM       := u_state_array\.u_acs\.g_state\[[0-9]+\]\.(path_metric_q|first
 
 check-loops: $(FINAL_DB)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_tcl,scripts/loop_slack.tcl,$(CHECKS_DIR)/loop_slack.log,$(FINAL_ENV) \
+	@$(call run_check,scripts/loop_slack.tcl,$(CHECKS_DIR)/loop_slack.log,$(FINAL_ENV) \
 	    STATE_REGISTERS='$(STATE_REGISTERS)' LOOP_FROM='$(LOOP_FROM)')
 
 check-vt: $(FINAL_DB)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_tcl,scripts/vt_mix.tcl,$(CHECKS_DIR)/vt_mix.log,$(FINAL_ENV))
+	@$(call run_check,scripts/vt_mix.tcl,$(CHECKS_DIR)/vt_mix.log,$(FINAL_ENV))
 
 check-clocks: $(FINAL_DB)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_tcl,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report.log,$(FINAL_ENV))
+	@$(call run_check,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report.log,$(FINAL_ENV))
 
 # The scan flush runs on the final netlist with the chains of placement,
 # and the reset check on the RTL from power-up.

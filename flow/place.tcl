@@ -128,6 +128,37 @@ proc buffer_tree {net} {
     list $flops $others $buffers [expr {max($widest, $loads)}]
 }
 
+# Centre of the cells of iterms
+proc load_centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# A buffer scan_enable_LEVEL on net, placed at x y, that takes over the
+# loads iterms.  Its output net has a name of its own, since a cell and
+# a net of one name cannot both stand in the netlist.
+proc buffer_loads {net iterms level x y} {
+    global SCAN_ENABLE_ROOT_BUFFER
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $SCAN_ENABLE_ROOT_BUFFER] scan_enable_$level]
+    set driven [odb::dbNet_create $block scan_enable_from_$level]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $driven
+}
+
 # ------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------
@@ -142,9 +173,56 @@ global_placement -timing_driven -density $PLACE_DENSITY
 source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -incremental -density $PLACE_DENSITY
 
+# ------------------------------------------------------------------
+# scan_en tree
+# ------------------------------------------------------------------
+
 # scan_en gets a tree of its own, which later repairs keep as it is.
 build_buffer_tree [[$block findBTerm $SCAN_ENABLE_PORT] getNet] \
     $SCAN_ENABLE_BUFFER $SCAN_ENABLE_FANOUT scan_enable
+
+# The tree's first level hangs on the port across the whole die, at
+# about twice the slew limit.  A buffer at the pin drives one at the
+# centre of that level, which drives a buffer for each group of it along
+# x, so that no wire of the net crosses more than half the die.  The
+# tree is under dont_touch, which is lifted while these buffers are made.
+set scan_enable_port [$block findBTerm $SCAN_ENABLE_PORT]
+set port_net [$scan_enable_port getNet]
+set first_level {}
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend first_level $iterm }
+}
+unset_dont_touch [get_nets [$port_net getName]]
+unset_dont_touch [get_cells scan_enable_buffer_*]
+
+set pin_box [$scan_enable_port getBBox]
+set root_net [buffer_loads $port_net $first_level root [$pin_box xMax] [$pin_box yMin]]
+set centre_net [buffer_loads $root_net $first_level centre {*}[load_centre $first_level]]
+
+set first_level [lsort -integer -index 1 [lmap iterm $first_level {
+    list $iterm [[[$iterm getInst] getBBox] xMin]
+}]]
+set per_group [expr {int(ceil(double([llength $first_level]) / $SCAN_ENABLE_ROOT_GROUPS))}]
+set groups 0
+for {set start 0} {$start < [llength $first_level]} {incr start $per_group} {
+    set group [lmap entry [lrange $first_level $start [expr {$start + $per_group - 1}]] { lindex $entry 0 }]
+    buffer_loads $centre_net $group group_$groups {*}[load_centre $group]
+    incr groups
+}
+global_connect
+set_dont_touch [get_nets [list [$port_net getName] scan_enable_tree_* scan_enable_from_*]]
+set_dont_touch [get_cells [list scan_enable_buffer_* scan_enable_root scan_enable_centre scan_enable_group_*]]
+puts "Place: $SCAN_ENABLE_PORT drives [llength $first_level] first-level buffers through a root,\
+      a centre and $groups group buffers"
+
+# ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+# Every port that switches meets one buffer and nothing else.  The clock
+# ports get the roots of their trees, and scan_en and scan_mode, held by
+# case analysis, are left out.
+buffer_ports -buffer_cell $PORT_BUFFER
 
 # ------------------------------------------------------------------
 # Repair

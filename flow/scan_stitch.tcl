@@ -135,21 +135,9 @@ proc serpentine {flops} {
     lmap entry [concat $lower $upper] { lindex $entry 0 }
 }
 
-set chains {}
-set start 0
-for {set chain 0} {$chain < $SCAN_CHAINS - 1} {incr chain} {
-    set count [expr {$length + ($chain < $extra ? 1 : 0)}]
-    lappend chains [serpentine [lrange $core_flops $start [expr {$start + $count - 1}]]]
-    set start [expr {$start + $count}]
-}
-set last_core [serpentine [lrange $core_flops $start end]]
-set last_ring [serpentine $ring_flops]
-if {![llength $last_core]} {
-    error "the ring flops ([llength $ring_flops]) fill more than the last chain"
-}
-
-# A chain must not end on a synchronizer's first stage: the last flop of
-# the chain that is none moves to the end.
+# No segment may end on a synchronizer's first stage, neither a chain nor
+# the core part of the last chain, whose end feeds the lockup latch: the
+# last flop of the segment that is none moves to its end.
 proc move_off_end {order} {
     global first_stages
     set index [expr {[llength $order] - 1}]
@@ -157,16 +145,61 @@ proc move_off_end {order} {
         incr index -1
     }
     if {$index == [llength $order] - 1} { return $order }
-    if {$index == 0} { error "chain holds only synchronizer first stages" }
+    if {$index == 0} { error "chain segment holds only synchronizer first stages" }
     set tail [lindex $order $index]
     concat [lreplace $order $index $index] [list $tail]
 }
+
+set chains {}
+set start 0
+for {set chain 0} {$chain < $SCAN_CHAINS - 1} {incr chain} {
+    set count [expr {$length + ($chain < $extra ? 1 : 0)}]
+    lappend chains [move_off_end [serpentine [lrange $core_flops $start [expr {$start + $count - 1}]]]]
+    set start [expr {$start + $count}]
+}
+set last_core [serpentine [lrange $core_flops $start end]]
+if {![llength $last_core]} {
+    error "the ring flops ([llength $ring_flops]) fill more than the last chain"
+}
+set last_core [move_off_end $last_core]
+set last_ring [move_off_end [serpentine $ring_flops]]
 
 # ------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------
 
-# port_net is the one of scan_swap.tcl.
+# Removes the cells that drive a net which nothing reads any more, back
+# through buffers and inverters to the tie cell, and returns their count.
+proc remove_tie_off {net} {
+    set removed 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return $removed }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            odb::dbNet_destroy $net
+            return $removed
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match TIE* $master]} {
+            set input NULL
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            set input [[$inst findITerm A] getNet]
+        } else {
+            return $removed
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
+# port_net is the one of scan_swap.tcl.  Returns the number of cells of
+# the old tie-off that were removed.
 proc connect_chain {chain order} {
     global SCAN_IN_PORT SCAN_OUT_PORT
     set block [ord::get_db_block]
@@ -181,20 +214,18 @@ proc connect_chain {chain order} {
         }
     }
 
-    # The scan output was tied low in the RTL: the tie cell goes.
+    # The RTL ties the scan output low through a tie cell and a buffer.
+    # Both go with the net, which keeps the port's name and would become
+    # a second driver of the port in the netlist.
     set bterm [$block findBTerm "$SCAN_OUT_PORT\[$chain\]"]
     set old [$bterm getNet]
+    set removed 0
     if {$old ne "NULL"} {
         $bterm disconnect
-        set driver [net_driver $old]
-        if {$driver ne "NULL" && ![string match *dbBTerm* $driver] &&
-            [string match TIE* [[[$driver getInst] getMaster] getName]] &&
-            [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $old
-        }
+        set removed [remove_tie_off $old]
     }
     $bterm connect $previous
+    return $removed
 }
 
 # Lockup latch between the core and ring parts of the last chain, open
@@ -213,9 +244,10 @@ lappend chains $last_chain
 
 set report [open [file join $::results_dir scan_chains.txt] w]
 set lengths {}
+set tie_cells 0
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
-    set order [move_off_end [lindex $chains $chain]]
-    connect_chain $chain $order
+    set order [lindex $chains $chain]
+    incr tie_cells [connect_chain $chain $order]
     set flops [lsearch -all -inline -not -glob [lmap inst $order { [$inst getMaster] getName }] DLL*]
     lappend lengths [llength $flops]
     puts $report "chain $chain length [llength $flops]"
@@ -228,7 +260,8 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 puts "Scan: $SCAN_CHAINS chains of $shortest to $longest flops,\
       [llength $ring_flops] ring flops behind a lockup latch,\
-      [dict size $first_stages] synchronizer first stages kept off the chain ends"
+      [dict size $first_stages] synchronizer first stages kept off the segment ends,\
+      $tie_cells cells of the old scan output ties removed"
 if {$longest > (1.0 + $SCAN_LENGTH_SPREAD) * $shortest} {
     error "scan chains differ by more than [expr {100 * $SCAN_LENGTH_SPREAD}] %"
 }

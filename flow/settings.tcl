@@ -72,18 +72,21 @@ set PIN_LAYER_HORIZONTAL   M4
 # ------------------------------------------------------------------
 
 # Cells and macros over the core at the start, and the die's width over
-# its height.  DIE_AREA stays empty until the outline is frozen, and the
-# outline is then written here as {0 0 width height}.
+# its height
 set CORE_UTILIZATION  53
 set DIE_ASPECT        1.5
-set DIE_AREA          {}
 
-# 2.16 um is the least margin that keeps the core's corner on both the
-# 0.27 um rows and the 0.048 um M4 tracks, so that the RAMs' pins, flush
-# with the core's edge, lie on tracks.
-set CORE_MARGIN       2.16
-set ROW_HEIGHT        0.27
-set SITE_WIDTH        0.054
+# Outline, fixed at RTL freeze.  Synthesis gave 7,974.7 um2 of cells and
+# the eight RAMs take 7,022.4 um2, so 53 % needs 28,296 um2 of core.  A
+# die 1.5 times as wide as it is high, with the core 2.16 um inside it,
+# then has a core of 507 rows (136.890 um) by 3,843 sites (207.522 um),
+# or 28,408 um2 at 52.8 %.  2.16 um is the least margin that keeps the
+# core's corner on both the 0.27 um rows and the 0.048 um M4 tracks, so
+# that the RAMs' pins, flush with the core's edge, lie on tracks.
+set DIE_AREA          {0.000 0.000 211.842 141.210}
+set CORE_AREA         {2.160 2.160 209.682 139.050}
+
+# Grid of the RAMs' y origins, common to the rows and the M4 tracks
 set MACRO_GRID_Y      2.16
 
 # Macro placement: channels between the RAMs of a pair, the gap between
@@ -154,9 +157,15 @@ set SCAN_OUT_PORT      scan_out
 set CORE_CLOCK_PORT    clk
 set RING_CLOCK_PORT    ring_clk
 
-# The scan_en buffer tree: loads on one net, and its buffer
-set SCAN_ENABLE_FANOUT 32
-set SCAN_ENABLE_BUFFER BUFx4_ASAP7_75t_L
+# The scan_en buffer tree: loads on one net, and its buffer, then the
+# buffers at its top from the pin to the groups of its first level
+set SCAN_ENABLE_FANOUT      32
+set SCAN_ENABLE_BUFFER      BUFx4_ASAP7_75t_L
+set SCAN_ENABLE_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set SCAN_ENABLE_ROOT_GROUPS 4
+
+# Port buffers
+set PORT_BUFFER        BUFx4_ASAP7_75t_L
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -187,10 +196,6 @@ set STATE_ARRAY        u_state_array
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
-
-set PORT_BUFFER             BUFx4_ASAP7_75t_L
-set SCAN_ENABLE_ROOT_BUFFER BUFx16f_ASAP7_75t_L
-set SCAN_ENABLE_ROOT_GROUPS 4
 
 # Margins in ps, for the extraction still to come
 set SETUP_MARGIN       10
