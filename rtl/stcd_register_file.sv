@@ -48,7 +48,7 @@ module stcd_register_file (
   localparam logic [7:0] STATUS_ADDRESS = 8'h09;
 
   // KB_HI down to STEP
-  localparam logic [7:0][7:0] STAGING_RESET = {8'h0B, 8'h00, 8'h0B, 8'h00, 8'h00, 8'h00, 8'h0F, 8'h08};
+  localparam logic [7:0][7:0] STAGING_RESET = {8'h0B, 8'h00, 8'h0B, 8'h00, 8'h00, 8'h00, 8'h0F, 8'h06};
 
   logic       staging_hit;
   logic       commit_hit;
