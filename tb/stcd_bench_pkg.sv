@@ -1914,7 +1914,7 @@ package stcd_bench_pkg;
       ring_forward(8'h01, 8'h01, REG_PLEN, 8'h07);
       core_reset_rise();
       ring_access(1'b0, REG_STEP, 8'h00, status, value, start_cycle, end_cycle);
-      if (!(status == 1 || (status == 0 && value == 8'h08)))
+      if (!(status == 1 || (status == 0 && value == 8'h06)))
         fail($sformatf("read right after the core reset returned status %0d and %h", status, value));
       wait_core_reset_end();
       for (int c = 0; c < 4; c++)
@@ -1966,8 +1966,8 @@ package stcd_bench_pkg;
       wait_core_reset_end();
       #1000;
       ring_access(1'b0, REG_STEP, 8'h00, status, value, start_cycle, end_cycle);
-      if (status != 0 || value != 8'h08)
-        fail($sformatf("STEP after a short core reset reads status %0d and %h, not 0 and 08", status, value));
+      if (status != 0 || value != 8'h06)
+        fail($sformatf("STEP after a short core reset reads status %0d and %h, not 0 and 06", status, value));
       read_all_registers();
 
       // an access cut by a core reset that falls just before its last byte

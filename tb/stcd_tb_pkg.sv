@@ -131,7 +131,7 @@ package stcd_tb_pkg;
     int kb;
 
     function new();
-      step = 8;
+      step = 6;
       nlen = 15;
       plen = 0;
       bank = 0;
