@@ -489,3 +489,13 @@ The main sizes and margins are derived below.
   for credits while ``bit_ready`` is high.
 - **IR drop.** 3% of 0.63 V is 18.9 mV on each rail, shared between the
   block and the top's mesh above its M8 and M9 pins.
+
+10 RTL freeze
+=============
+
+The RTL is frozen with the first sign-off pass (run R04). The outline is
+fixed at a die of 211.842 x 141.210 um and a core of 207.522 x 136.890 um,
+from 7,975 um2 of synthesized cells and 7,022 um2 of RAMs at 53%. A later
+RTL change needs a reason from a report, a review or a failing test. The one
+change since sets the reset value of the step size to 6, because the
+reference model's runs showed bit errors on frames of 1,024 samples at 8.
