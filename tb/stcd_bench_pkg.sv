@@ -213,6 +213,7 @@ package stcd_bench_pkg;
 
     // Core reset tracking
     bit          core_resetting;
+    bit          core_reset_seen;
     int          core_fall_edges;
     int          core_rise_edges;
     int          core_epoch;
@@ -345,8 +346,9 @@ package stcd_bench_pkg;
       int        c;
       stcd_frame frame;
 
-      // a waiting word holds until taken
-      if (bit_waiting && !core_quiet()) begin
+      // a waiting word holds until taken; a word from the power-up state
+      // before the first reset has acted is not judged
+      if (bit_waiting && !core_quiet() && core_reset_seen) begin
         if (vif.bit_valid !== 1'b1)
           fail("bit_valid fell before its word was taken");
         else if (vif.bit_data !== bit_data_held || vif.bit_chan !== bit_chan_held)
@@ -530,6 +532,7 @@ package stcd_bench_pkg;
       // the first cycle after the reset takes a beat
       if (core_resetting && core_rise_edges == 5) begin
         core_resetting = 1'b0;
+        core_reset_seen = 1'b1;
         if (vif.smp_ready !== 1'b1)
           fail("smp_ready is not high in the first cycle after the core reset ends");
       end
@@ -2160,6 +2163,7 @@ package stcd_bench_pkg;
       ready_low_cycles    = 0;
       bit_waiting         = 1'b0;
       core_resetting      = 1'b0;
+      core_reset_seen     = 1'b0;
       core_epoch          = 0;
       ring_transfers      = 0;
       ring_resetting      = 1'b0;
