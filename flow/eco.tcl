@@ -21,6 +21,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# The clock gates' test enable (scan_en or scan_mode) is held by case
+# analysis, under which the repairs leave its slew as they found it. It
+# is freed for one design repair, and the scan_en tree stays as built
+# under dont_touch.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 

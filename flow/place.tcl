@@ -228,14 +228,8 @@ buffer_ports -buffer_cell $PORT_BUFFER
 # Repair
 # ------------------------------------------------------------------
 
-# The test controls are held by case analysis, under which repair leaves
-# a net as it is.  They are freed for this repair, so that the clock
-# gates' test enable (scan_en or scan_mode) is buffered for slew like any
-# other net.  The scan_en tree is under dont_touch and stays as built.
-unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # scan_en reaches every scan flop through its tree, in which no net
 # drives more than SCAN_ENABLE_FANOUT pins.
