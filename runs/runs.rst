@@ -12,17 +12,20 @@ and its main figures. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 this table.
 
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
-Run    Commit     Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC    Cell area     Record
+Run    Commit     Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC    Area          Record
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
 R01    aa52164    synthesis        --        --         --        --         --     7,965 um2     ``r01_first_synthesis.rst``
 R02    aa52164    placement        +86.5     0          --        --         --     16,107 um2    ``r02_first_placement.rst``
-R03    work tree  sign-off         +108.1    0          +10.0     0          0      17,030 um2    ``r03_first_route_and_signoff.rst``
-R04    a23c93e+   sign-off PASS    +88.9     0          +9.6      0          0      17,005 um2    ``r04_signoff_pass.rst``
+R03    work tree  sign-off         +108.1    0          +10.0     0          0      16,898 um2    ``r03_first_route_and_signoff.rst``
+R04    a23c93e+   sign-off PASS    +88.9     0          +9.6      0          0      16,882 um2    ``r04_signoff_pass.rst``
+R05    45da9ab    sign-off FAIL    +77.1     0          +10.1     0          0      16,822 um2    ``r05_step_reset_signoff.rst``
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
-tree, committed right after it as the next commit. Its figures are in
-``signoff.csv``, written by the sign-off command's ``--record``.
+tree, committed right after it as the next commit. ``signoff.csv`` holds
+the figures of the last run recorded by the sign-off command's
+``--record``.
 
-The cell area of R02 includes the macros, taps and scan buffers, as the
-placer reports it.
+The area is the synthesized cell area for R01, the placer's design area
+(cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
+command's cell area plus the 7,022 um2 of the eight RAMs.
