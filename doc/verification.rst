@@ -49,10 +49,10 @@ Run                               Content
 ======================
 
 The sign-off command's coverage check reached 99.8% of the RTL's lines and
-99.7% of its branches over the twelve runs (run on commit aed2346).
+99.7% of its branches over the twelve runs (run R06).
 
 The mutant check caught 29 of 30 mutants over all modules and 17 of 20 in
-control logic (run on commit 9265ce6). Of the seven survivors of the first
+control logic (run R06). Of the seven survivors of the first
 draw, three got tests that catch them. The other four change no port
 behaviour under any input, for the reasons below.
 
