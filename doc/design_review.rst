@@ -43,7 +43,7 @@ testbench runs (``+test=NAME``) listed in the README.
        handshake ends stay clear until each has seen the other clear, edge
        detectors reload from the synchronised toggle, and the station answers
        accesses during a core reset with status 1.
-     - ``resets``
+     - ``ring_reset``, ``core_reset``
    * - DR-3
      - A step-size write reached the recursion at one of two steps depending
        on clock phase. An N write in mid-frame left a frame with no valid end,
@@ -52,14 +52,14 @@ testbench runs (``+test=NAME``) listed in the README.
      - Staging registers, a committed set taken by each lane at its marker,
        double-buffered pilot tables and a per-channel readback snapshot with a
        frame count and a holding register.
-     - ``ring_traffic``
+     - ``config``
    * - DR-4
      - A clock gate enabled only by its group's enable passed no edge, so a
        synchronous reset never reached the FIFO pointers or the slot flags.
      - serious
      - Every gate's enable is the group's enable ORed with the domain's reset.
-     - ``resets`` (core reset with words in the FIFO), four-state reset
-       simulation
+     - ``core_reset`` (core reset with words in the FIFO), four-state reset
+       check
    * - DR-5
      - At N = 1,024 and P = 64 a frame gives 15 words, two of them after the
        next frame starts. A 15-word room check overflowed by two under
@@ -89,12 +89,12 @@ testbench runs (``+test=NAME``) listed in the README.
      - minor
      - Recursion read first, lane write second, estimator reads only in free
        cycles.
-     - ``pilot_range`` (largest P, four lanes streaming)
+     - ``pilot`` (largest P, four lanes streaming)
    * - DR-9
      - P = 32 leaves 15.5 words a frame with no rule for the last 16 bits.
      - minor
      - N and P are multiples of 64.
-     - ``pilot_range`` (smallest and largest P)
+     - ``pilot`` (smallest and largest P)
    * - DR-10
      - The 16-state unit estimates undercount the branch-metric multipliers.
      - minor
@@ -109,7 +109,7 @@ testbench runs (``+test=NAME``) listed in the README.
      - The next frame is chosen once, when its estimate starts, and its
        choice, buffer half and tag are stored with the seeds. Only that frame
        starts next.
-     - ``out_of_order``
+     - ``frames`` (lanes ready out of order)
    * - DR-12
      - A buffered frame took N from its marker but P and the pilot tables at
        its start, so a legal change of N and P gave a negative word count or
@@ -118,7 +118,7 @@ testbench runs (``+test=NAME``) listed in the README.
      - Each frame is tagged at its marker with N, P, step size, KA, KB and
        pilot bank from one committed set. A write to a pilot bank in use is
        refused.
-     - ``ring_traffic``
+     - ``frames`` (COMMIT while frames are buffered), ``config``
    * - DR-13
      - The asynchronous assertion of the reset drove smp_ready and bit_valid
        low at any time, inside the setup window of a running neighbour.
@@ -135,7 +135,7 @@ testbench runs (``+test=NAME``) listed in the README.
      - Both ends stay clear after either reset until each has seen through a
        synchroniser that the other has cleared. Edge detectors reload for one
        more cycle before release.
-     - ``resets`` (short core reset)
+     - ``core_reset`` (10 ns core reset after an odd number of requests)
    * - DR-15
      - A frame marker before sample N had no defined result and could leave a
        buffer half that never became ready, which stopped all four lanes.
@@ -143,4 +143,4 @@ testbench runs (``+test=NAME``) listed in the README.
      - A marker before sample N drops the partial frame and restarts in the
        same half. Samples after N, or after a core reset, are dropped until a
        marker.
-     - ``markers``
+     - ``frames`` (early markers, samples after N)
