@@ -76,3 +76,13 @@ min    = 1.0
 [[goal]]
 figure = "bench_capacity_mbps"
 min    = 425
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# 3:2 die with the long side south at 53% starting utilization:
+# 211.842 x 141.210 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29915
