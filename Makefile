@@ -13,6 +13,9 @@ include flow/own_checks.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
 SIGNOFF_OUT    := $(BUILD)/signoff-runs
+# Thread count of the whole sign-off, pinned so that runs repeat; add
+# --record to write the run's figures into runs/signoff.csv.
+SIGNOFF_ARGS   ?= -j 8
 
 .PHONY: all test mutants coverage ci-flow early signoff tools-present clean
 
@@ -53,7 +56,7 @@ ci-flow: flow-check equivalence early
 # The sign-off command, then the project's own checks, whatever the
 # command's verdict
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 tools-present:
