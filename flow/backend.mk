@@ -15,8 +15,10 @@ ECO_DIR    ?= $(BUILD)/eco
 FINAL_DIR  ?= $(BUILD)/final
 VIEWS_DIR  ?= $(BUILD)/views
 
-PICTURE       ?= doc/layout.png
-PICTURE_WIDTH ?= 480
+PICTURE                 ?= doc/layout.png
+PICTURE_WIDTH           ?= 960
+FLOORPLAN_PICTURE       ?= doc/floorplan.png
+FLOORPLAN_PICTURE_WIDTH ?= 640
 
 MODES_ENV    := SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT)
 STAGE_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/run_stage.tcl
@@ -177,15 +179,24 @@ views: $(VIEWS) $(GDS)
 # ------------------------------------------------------------------
 
 $(PICTURE): $(FINAL_DB) scripts/layout_picture.tcl
-	@echo "Picture"
+	@echo "Layout picture"
 	@env QT_QPA_PLATFORM=offscreen SETTINGS=flow/settings.tcl \
 	    DEF=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE=$@ WIDTH=$(PICTURE_WIDTH) \
-	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl \
+	    openroad -threads 2 -exit -no_splash -no_init scripts/layout_picture.tcl \
 	    > $(FINAL_DIR)/picture.log 2>&1 \
 	    || { tail -5 $(FINAL_DIR)/picture.log; exit 1; }
 
+$(FLOORPLAN_PICTURE): $(FINAL_DB) scripts/floorplan_picture.py flow/settings.tcl
+	@echo "Floorplan picture"
+	@$(PYTHON_EXE) scripts/floorplan_picture.py \
+	    --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --lef $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
+	    --width $(FLOORPLAN_PICTURE_WIDTH) --out $@ \
+	    > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
+	    || { tail -5 $(FINAL_DIR)/floorplan_picture.log; rm -f $@; exit 1; }
+
 .PHONY: picture
-picture: $(PICTURE)
+picture: $(PICTURE) $(FLOORPLAN_PICTURE)
 
 # ------------------------------------------------------------------
 # Back end in one
@@ -193,3 +204,4 @@ picture: $(PICTURE)
 
 .PHONY: backend
 backend: finish gds views picture
+
