@@ -29,10 +29,14 @@ endef
 # Layout
 # ------------------------------------------------------------------
 
+# Settings that only this router knows, read by flow/run_stage.tcl after
+# flow/settings.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # $(call run_layout,STAGE,RESULTS,ENVIRONMENT), where ENVIRONMENT holds
 # NAME=value words for flow/run_stage.tcl.
 define run_layout
-env STAGE=$(1) RESULTS_DIR=$(2) DESIGN_NAME=$(DESIGN_NAME) $(3) \
+env STAGE=$(1) RESULTS_DIR=$(2) DESIGN_NAME=$(DESIGN_NAME) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(3) \
     $(PNR) -exit -no_splash -threads $(THREADS) -log $(2)/$(1).log \
     flow/run_stage.tcl > /dev/null 2>&1 \
     || { grep -B2 -A2 -i "error" $(2)/$(1).log | tail -20; exit 1; }
