@@ -21,7 +21,7 @@ FLOORPLAN_PICTURE       ?= doc/floorplan.png
 FLOORPLAN_PICTURE_WIDTH ?= 640
 
 MODES_ENV    := SDC_FILE=$(SDC_FUNC) SHIFT_SDC_FILE=$(SDC_SHIFT)
-STAGE_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/run_stage.tcl
+STAGE_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/run_stage.tcl $(LAYOUT_HOOKS)
 
 # A value of flow/settings.tcl, for the steps that are not Tcl
 settings_value = $(shell echo 'source flow/settings.tcl; puts [set $(1)]' | tclsh)
@@ -205,3 +205,16 @@ picture: $(PICTURE) $(FLOORPLAN_PICTURE)
 .PHONY: backend
 backend: finish gds views picture
 
+# ------------------------------------------------------------------
+# Hold buffers by class
+# ------------------------------------------------------------------
+
+HOLD_CLASSES := $(FINAL_DIR)/hold_classes.rpt
+
+$(HOLD_CLASSES): $(FINAL_DB) flow/hold_classes.tcl
+	@echo "Hold buffers by stage and class"
+	@$(call run_layout,hold_classes,$(FINAL_DIR),INPUT_DB=$(FINAL_DB) $(MODES_ENV) \
+	    HOLD_STAGE_DEFS="cts $(CTS_DIR)/$(DESIGN_NAME).def groute $(GROUTE_DIR)/$(DESIGN_NAME).def eco $(ECO_DIR)/$(DESIGN_NAME).def")
+
+.PHONY: hold-classes
+hold-classes: $(HOLD_CLASSES)

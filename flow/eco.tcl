@@ -31,7 +31,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$ECO_HOLD_OPTIONS
 
 # Cells that repair left as they were are locked while the new and
 # resized ones are legalized, so that few routed wires move.

@@ -73,7 +73,7 @@ synth: $(SYNTH_NETLIST)
 # ------------------------------------------------------------------
 
 FLOORPLAN_DB     := $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) flow/settings.tcl flow/run_stage.tcl \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SDC_FUNC) flow/settings.tcl flow/run_stage.tcl $(LAYOUT_HOOKS) \
                     flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
                     flow/pin_order.txt
 
@@ -94,7 +94,7 @@ floorplan: $(FLOORPLAN_DB)
 # ------------------------------------------------------------------
 
 PLACE_DB     := $(PLACE_DIR)/$(DESIGN_NAME).odb
-PLACE_INPUTS := $(FLOORPLAN_DB) $(SDC_FUNC) flow/settings.tcl flow/run_stage.tcl \
+PLACE_INPUTS := $(FLOORPLAN_DB) $(SDC_FUNC) flow/settings.tcl flow/run_stage.tcl $(LAYOUT_HOOKS) \
                 flow/scan_swap.tcl flow/scan_stitch.tcl flow/place.tcl
 
 $(PLACE_DIR)/inputs.md5: $(FLOORPLAN_DB) FORCE

@@ -4,6 +4,9 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 set stage       $::env(STAGE)
 set results_dir $::env(RESULTS_DIR)
@@ -308,12 +311,15 @@ switch $stage {
     view_slow - view_fast {
         source $flow_dir/views.tcl
     }
+    hold_classes {
+        source $flow_dir/hold_classes.tcl
+    }
     default {
         error "unknown stage $stage"
     }
 }
 
-# The timing views change no layout.
-if {!$::results_saved && $stage ni {view_slow view_fast}} {
+# The timing views and the hold analysis change no layout.
+if {!$::results_saved && $stage ni {view_slow view_fast hold_classes}} {
     save_results
 }

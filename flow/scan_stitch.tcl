@@ -1,5 +1,5 @@
 # ==================================================================
-# scan_stitch.tcl : eight scan chains stitched by location
+# scan_stitch.tcl : eight scan chains stitched by clock gate
 # ==================================================================
 
 set block [ord::get_db_block]
@@ -117,23 +117,72 @@ foreach entry [concat $core_flops $ring_flops] {
 # Chains
 # ------------------------------------------------------------------
 
-# Core flops are cut into bands of rising y, one band a chain, and the
-# ring flops end the last chain, whose band is the northern one beside
-# the ring station.  Each band is walked east along its lower half and
-# back west along its upper half, so that both ends of a chain come
-# near the scan pins on the west edge.
+# A hop between flops of two gated clocks sees the skew between their
+# branches of the tree, and at FF most such hops missed hold and took
+# buffers.  The flops of one clock gate are therefore kept together:
+# the gates' groups are visited nearest first from the south-west
+# corner, each group is walked nearest first from the flop closest to
+# the last one, and the sequence is cut into chains of equal length.
+# The ring flops end the last chain.
 set total [expr {[llength $core_flops] + [llength $ring_flops]}]
 set length [expr {$total / $SCAN_CHAINS}]
 set extra [expr {$total % $SCAN_CHAINS}]
-set core_flops [lsort -integer -index 2 [lsort -integer -index 1 $core_flops]]
+
+proc distance {a b} {
+    expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+proc nearest {entries point} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $entries {
+        set gap [distance $entry $point]
+        if {$best_distance < 0 || $gap < $best_distance} {
+            set best $index
+            set best_distance $gap
+        }
+        incr index
+    }
+    return $best
+}
+
+# Greedy nearest-neighbour walk from a point; returns the entries in order.
+proc walk {entries point} {
+    set order {}
+    while {[llength $entries]} {
+        set index [nearest $entries $point]
+        set point [lindex $entries $index]
+        lappend order $point
+        set entries [lreplace $entries $index $index]
+    }
+    return $order
+}
 
 proc serpentine {flops} {
-    set flops [lsort -integer -index 2 $flops]
-    set half [expr {[llength $flops] / 2}]
-    set lower [lsort -integer -index 1 [lrange $flops 0 $half-1]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $flops $half end]]
-    lmap entry [concat $lower $upper] { lindex $entry 0 }
+    set origin [list {} 0 0]
+    lmap entry [walk $flops $origin] { lindex $entry 0 }
 }
+
+set groups [dict create]
+foreach entry $core_flops {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $entry
+}
+set centres {}
+dict for {net entries} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / [llength $entries]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 2 }]] / [llength $entries]}]
+    lappend centres [list $net $x $y]
+}
+set point [list {} 0 0]
+set core_order {}
+foreach centre [walk $centres $point] {
+    set entries [walk [dict get $groups [lindex $centre 0]] $point]
+    set point [lindex $entries end]
+    lappend core_order {*}[lmap entry $entries { lindex $entry 0 }]
+}
+puts "Scan: [dict size $groups] clock nets among the core scan flops"
 
 # No segment may end on a synchronizer's first stage, neither a chain nor
 # the core part of the last chain, whose end feeds the lockup latch: the
@@ -154,10 +203,10 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $SCAN_CHAINS - 1} {incr chain} {
     set count [expr {$length + ($chain < $extra ? 1 : 0)}]
-    lappend chains [move_off_end [serpentine [lrange $core_flops $start [expr {$start + $count - 1}]]]]
+    lappend chains [move_off_end [lrange $core_order $start [expr {$start + $count - 1}]]]
     set start [expr {$start + $count}]
 }
-set last_core [serpentine [lrange $core_flops $start end]]
+set last_core [lrange $core_order $start end]
 if {![llength $last_core]} {
     error "the ring flops ([llength $ring_flops]) fill more than the last chain"
 }

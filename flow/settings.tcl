@@ -217,6 +217,9 @@ set EXTRACTION_RULES    $PLATFORM_DIR/rcx_patterns.rules
 set ECO_SETUP_MARGIN   5
 set ECO_HOLD_MARGIN    5
 
+# Options of the ECO's hold repair that a router's own settings may add
+set ECO_HOLD_OPTIONS   {}
+
 # ------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------
