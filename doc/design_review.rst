@@ -118,7 +118,8 @@ testbench runs (``+test=NAME``) listed in the README.
      - Each frame is tagged at its marker with N, P, step size, KA, KB and
        pilot bank from one committed set. A write to a pilot bank in use is
        refused.
-     - ``frames`` (COMMIT while frames are buffered), ``config``
+     - ``frames`` (COMMIT while frames are buffered, COMMIT one cycle
+       before, in and after a marker beat), ``config``
    * - DR-13
      - The asynchronous assertion of the reset drove smp_ready and bit_valid
        low at any time, inside the setup window of a running neighbour.

@@ -19,7 +19,7 @@ the reset ends, handshake outputs change only just after their clock edge,
 a waiting bit word holds), the rule for ``smp_ready``, the round-robin order
 of frames that become ready together, and the absence of stray ring bytes.
 
-The twelve runs are listed below. Together they take about 15 s in the
+The twelve runs are listed below. Together they take about 18 s in the
 sign-off's build.
 
 ================================  ===========================================================
@@ -42,8 +42,24 @@ Run                               Content
 ``backpressure``                  bit_ready low across frame ends at several FIFO levels
 ``pilot``                         P = 960, N = 128 with P = 64, P = 448
 ``frames``                        early markers, samples after N, lanes ready out of order,
-                                  COMMIT while frames are buffered
+                                  COMMIT while frames are buffered, COMMIT one core cycle
+                                  before, in and after a marker beat on every lane
 ================================  ===========================================================
+
+The COMMIT cases at the end of ``frames`` also run alone as
+``+test=commit_marker``. The ring clock is locked to 17 core periods for
+them, and they are repeated with its rising edge at 0.05, 0.5 and 0.95 of a
+core period after a core edge. The old and new sets differ in N, P, the step
+size, the pilot bank and KA and KB (N = 128 and 192). Every frame is compared
+with the model for the set that the interface specification names, and its
+LENGTHS and STEP_BANK readback must show that set.
+
+The core cycle of a COMMIT cannot be seen at the ports, and the testbench
+never reaches inside the design because it also runs on the netlists. It is
+found at each phase by moving a marker beat across a STATUS read, which
+takes the same ring path and shows a frame's bank from the cycle after its
+marker beat. At all three phases the access acts 21 core edges after the
+ring edge that takes its last byte.
 
 2 Coverage and mutants
 ======================
@@ -109,10 +125,15 @@ Check                           Content                                         
 - The 8-state form decodes with errors when antenna B's pulse has three taps,
   because it drops the third. It is kept in the RTL but is not the chosen
   size.
-- The testbench holds frame markers while a COMMIT is in flight, so a COMMIT
-  in the same cycle as a marker beat is not exercised. Where the timing
-  leaves the outcome open (a status within 400 ns of a core reset, a pilot
-  write near a bank's release) it accepts either answer.
+- Outside the COMMIT cases of ``frames`` the testbench holds frame markers
+  while a COMMIT is in flight. Those cases find the COMMIT's core cycle
+  through STATUS reads, so a fault that delays a marker's bank in STATUS and
+  its tag by the same cycle would go unseen. The simulations have no delays,
+  so the three ring phases give the same ring-to-core latency and the case
+  in which the synchroniser takes a request one cycle late is not reached.
+  Where the timing leaves the outcome open (a status within 400 ns of a core
+  reset, a pilot write near a bank's release) the testbench accepts either
+  answer.
 - The equivalence check gives no answer, which fails, rather than a witness
   for faults deep in the state array; only a fault at a port was seen to give
   a difference.

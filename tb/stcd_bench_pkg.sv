@@ -34,6 +34,12 @@ package stcd_bench_pkg;
     int      errors;
     bit      finished;
 
+    // clock edges as the bench saw them, and the ring clock's own period
+    realtime clk_edge_ns;
+    realtime ring_edge_ns;
+    real     ring_period_ns;
+    real     ring_stretch_ns;
+
     // values the top drives after the clk edge
     bit          next_smp_valid;
     logic [63:0] next_smp_data;
@@ -176,6 +182,15 @@ package stcd_bench_pkg;
     stcd_frame   lane_open    [4];
     int          frames_dropped;
 
+    // Frames whose marker beat is placed at a core edge counted from the
+    // ring edge that takes the last byte of the next request
+    bit               plan_armed;
+    int               plan_offset  [4];
+    longint           plan_edge    [4];
+    stcd_frame        plan_frame   [4];
+    stcd_register_set plan_set     [4];
+    int               ring_in_bytes;
+
     // Frames complete at a lane since the core reset, in order
     stcd_frame   done_frames  [4][$];
     int          out_next     [4];
@@ -294,7 +309,14 @@ package stcd_bench_pkg;
     function void lane_marker(int c, stcd_frame frame, logic [15:0] value);
       if (lane_open[c] != null)
         frames_dropped++;
-      frame.set     = committed.copy();
+      frame.set = committed.copy();
+      if (frame == plan_frame[c]) begin
+        if (cycle != plan_edge[c])
+          fail($sformatf("planned marker of lane %0d was taken at edge %0d, not %0d", c, cycle, plan_edge[c]));
+        frame.set     = plan_set[c].copy();
+        plan_frame[c] = null;
+        plan_edge[c]  = -1;
+      end
       frame.pilot_a = shadow_table(frame.set.bank, 0);
       frame.pilot_b = shadow_table(frame.set.bank, 1);
       frame.n       = frame.set.n();
@@ -424,14 +446,18 @@ package stcd_bench_pkg;
         end
         frame = chan[c].transmit(committed, shadow_table(committed.bank, 0), shadow_table(committed.bank, 1),
                                  length);
-        for (int t = 0; t < length; t++)
-          lane_beats[c].push_back({(t == 0), 8'(frame.tx_i[t]), 8'(frame.tx_q[t])});
-        lane_marks[c].push_back(frame);
-        lane_payload[c] = length;
-        lane_gap[c]     = gap_between[c];
+        lane_load(c, frame);
+        lane_gap[c] = gap_between[c];
         return;
       end
       lane_beats[c].push_back({1'b0, chan[c].filler()});
+    endfunction
+
+    function void lane_load(int c, stcd_frame frame);
+      for (int t = 0; t < frame.length; t++)
+        lane_beats[c].push_back({(t == 0), 8'(frame.tx_i[t]), 8'(frame.tx_q[t])});
+      lane_marks[c].push_back(frame);
+      lane_payload[c] = frame.length;
     endfunction
 
     function bit beat_due();
@@ -459,6 +485,8 @@ package stcd_bench_pkg;
       due = beat_due();
       if (!beat_shown && due && !core_blocked()) begin
         for (int c = 0; c < 4; c++) begin
+          if (plan_frame[c] != null && plan_edge[c] == cycle + 1 && lane_beats[c].size() == 0)
+            lane_load(c, plan_frame[c]);
           lane_fill(c);
           data[16 * c +: 16] = lane_beats[c][0][15:0];
           marks[c]           = lane_beats[c][0][16];
@@ -578,6 +606,7 @@ package stcd_bench_pkg;
 
     function void core_edge();
       cycle++;
+      clk_edge_ns = $realtime;
       track_core_reset();
       check_smp_ready();
       sample_port();
@@ -673,6 +702,20 @@ package stcd_bench_pkg;
 
     function void ring_edge();
       ring_cycle++;
+      ring_edge_ns = $realtime;
+
+      // request bytes, counted from the cycle in which ring_in_valid rises
+      if (vif.ring_in_valid === 1'b1) begin
+        ring_in_bytes++;
+        if (ring_in_bytes % 4 == 0 && plan_armed) begin
+          plan_armed = 1'b0;
+          for (int c = 0; c < 4; c++)
+            if (plan_frame[c] != null)
+              plan_edge[c] = cycle + plan_offset[c];
+        end
+      end else begin
+        ring_in_bytes = 0;
+      end
 
       if (vif.ring_rst_n !== 1'b1) begin
         if (!ring_resetting) begin
@@ -2086,9 +2129,9 @@ package stcd_bench_pkg;
     endtask
 
     // Early markers, dropped tails, frames ready out of order, COMMIT with
-    // frames buffered
+    // frames buffered, COMMIT against a marker beat
     task test_frames();
-      start_run(150000.0);
+      start_run(250000.0);
       set_noise(0);
       configure(3, 0, 6, 0);
       lane_gap    = '{150, 300, 0, 450};
@@ -2117,6 +2160,225 @@ package stcd_bench_pkg;
       readback_all();
       if (frames_checked != 28)
         fail($sformatf("%0d frames checked, 28 sent", frames_checked));
+      commit_marker_cases();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // COMMIT against a marker beat
+    // ------------------------------------------------------------------------
+
+    function real ring_low_ns();
+      real low_ns;
+      low_ns          = ring_period_ns / 2.0 + ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      return low_ns;
+    endfunction
+
+    // Locks the ring clock to 17 clk periods, its rising edges the given
+    // fraction of a clk period after a clk edge
+    task ring_lock(real fraction);
+      realtime fall_ns;
+      real     offset_ns;
+      ring_take();
+      @(posedge vif.ring_clk);
+      #1;
+      fall_ns         = ring_edge_ns + ring_period_ns / 2.0;
+      ring_period_ns  = 17.0 * period_ns;
+      offset_ns       = fall_ns + ring_period_ns / 2.0 - clk_edge_ns;
+      offset_ns       = offset_ns - period_ns * $floor(offset_ns / period_ns);
+      ring_stretch_ns = fraction * period_ns - offset_ns;
+      if (ring_stretch_ns < 0.0)
+        ring_stretch_ns += period_ns;
+
+      repeat (2)
+        @(posedge vif.ring_clk);
+      #0.001;
+      offset_ns = ring_edge_ns - clk_edge_ns;
+      if (offset_ns < fraction * period_ns - 0.002 || offset_ns > fraction * period_ns + 0.002)
+        fail($sformatf("testbench error: ring edge %0.3f ns after clk, not %0.3f", offset_ns, fraction * period_ns));
+      ring_give();
+    endtask
+
+    // Every planned marker must have gone out at its edge.
+    function void plan_check();
+      plan_armed = 1'b0;
+      for (int c = 0; c < 4; c++)
+        if (plan_frame[c] != null) begin
+          fail($sformatf("planned marker of lane %0d was not taken", c));
+          plan_frame[c] = null;
+          plan_edge[c]  = -1;
+        end
+    endfunction
+
+    // STATUS read with a marker on one lane, offset core edges after the ring
+    // edge that takes the read's last byte. Returns whether the read saw the
+    // committed bank in use.
+    task status_probe(int lane, int offset, output bit seen);
+      int         status;
+      logic [7:0] value;
+      longint     start_cycle;
+      longint     end_cycle;
+      plan_frame[lane]  = chan[lane].transmit(committed, shadow_table(committed.bank, 0),
+                                              shadow_table(committed.bank, 1), committed.n());
+      plan_set[lane]    = committed.copy();
+      plan_offset[lane] = offset;
+      plan_armed        = 1'b1;
+      ring_access(1'b0, REG_STATUS, 8'h00, status, value, start_cycle, end_cycle);
+      plan_check();
+      seen = value[committed.bank];
+      if (status != 0 || value[7] || value[1 - committed.bank])
+        fail($sformatf("STATUS read with one marker in flight returned status %0d and %h", status, value));
+      wait_drain();
+    endtask
+
+    // Core edge at which a ring access acts, counted from the ring edge that
+    // takes its last byte. The bench cannot watch the design's commit strobe,
+    // because it never reaches inside the design and also runs on netlists. A
+    // STATUS read takes the same ring path as a COMMIT and shows a frame's
+    // bank from the cycle after its marker beat, so a marker moved across a
+    // STATUS read at the same phase finds that edge.
+    task access_latency(int lane, int guess, output int latency);
+      bit seen_early;
+      bit seen_late;
+      int early;
+      int late;
+      int middle;
+      latency = -1;
+      if (guess > 2) begin
+        status_probe(lane, guess - 1, seen_early);
+        status_probe(lane, guess, seen_late);
+        if (seen_early && !seen_late) begin
+          latency = guess;
+          return;
+        end
+      end
+
+      early = 2;
+      late  = 64;
+      status_probe(lane, early, seen_early);
+      status_probe(lane, late, seen_late);
+      if (!seen_early || seen_late) begin
+        fail($sformatf("STATUS does not follow a marker: bank seen %0d at edge %0d and %0d at edge %0d",
+                       seen_early, early, seen_late, late));
+        return;
+      end
+      while (late - early > 1) begin
+        middle = (early + late) / 2;
+        status_probe(lane, middle, seen_early);
+        if (seen_early)
+          early = middle;
+        else
+          late = middle;
+      end
+      latency = late;
+    endtask
+
+    // Frame count, LENGTHS and STEP_BANK of the channel's last frame
+    task readback_lengths(int c);
+      logic [7:0] value [3];
+      int         offsets [3];
+      int         status;
+      longint     start_cycle;
+      longint     end_cycle;
+      stcd_frame  frame;
+      offsets = '{0, 11, 12};
+      for (int k = 0; k < 3; k++) begin
+        ring_access(1'b0, REG_READ + 8'(16 * c + offsets[k]), 8'h00, status, value[k], start_cycle, end_cycle);
+        if (status != 0)
+          fail($sformatf("readback offset %0d of channel %0d returned status %0d", offsets[k], c, status));
+      end
+      frame = done_frames[c][done_frames[c].size() - 1];
+      if (value[0] != 8'(done_frames[c].size()))
+        fail($sformatf("channel %0d readback count %0d, expected %0d", c, value[0], done_frames[c].size()));
+      for (int k = 1; k < 3; k++)
+        if (value[k] != readback_byte(frame, offsets[k]))
+          fail($sformatf("readback offset %0d of %s is %h, expected %h", offsets[k], frame.name(), value[k],
+                         readback_byte(frame, offsets[k])));
+      readbacks_checked++;
+    endtask
+
+    // One COMMIT to the given set. Lane c places its marker one core edge
+    // before, at or after the COMMIT's edge, in turn over three rounds.
+    task commit_round(int round, int latency, int nlen, int plen, int step, int bank);
+      int               status;
+      int               shift;
+      string            cases;
+      string            label;
+      stcd_register_set set_old;
+      stcd_register_set set_new;
+      stcd_register_set expected;
+      stage(nlen, plen, step, bank);
+      set_old = committed.copy();
+      set_new = staging.copy();
+      cases   = "";
+      for (int c = 0; c < 4; c++) begin
+        shift = (c + round) % 3 - 1;
+
+        // a marker beat taken at the COMMIT's edge or later takes the new set
+        if (shift < 0) begin
+          expected = set_old;
+          label    = "one edge early, old set";
+        end else if (shift == 0) begin
+          expected = set_new;
+          label    = "same edge, new set";
+        end else begin
+          expected = set_new;
+          label    = "one edge late, new set";
+        end
+
+        plan_frame[c]  = chan[c].transmit(expected, shadow_table(expected.bank, 0), shadow_table(expected.bank, 1),
+                                          expected.n());
+        plan_set[c]    = expected.copy();
+        plan_offset[c] = latency + shift;
+        cases = {cases, $sformatf("; lane %0d marker %s", c, label)};
+      end
+      plan_armed = 1'b1;
+      reg_write(REG_COMMIT, 8'h00, status);
+      plan_check();
+      note($sformatf("COMMIT to %s%s", set_new.text(), cases));
+      wait_drain();
+      for (int c = 0; c < 4; c++)
+        readback_lengths(c);
+    endtask
+
+    // COMMIT one core edge before, at and after a marker beat on every lane,
+    // with N, P, mu and the pilot bank all changing, at three ring phases.
+    // The ring clock stays locked to clk for each phase, so the COMMIT acts
+    // at the same core edge as the STATUS reads that located it.
+    task commit_marker_cases();
+      real phases [3];
+      int  latency;
+      int  guess;
+      phases = '{0.05, 0.5, 0.95};
+      if (table_a[0] == table_a[1] || table_b[0] == table_b[1])
+        fail("testbench error: the pilot tables of the two banks are equal");
+      set_noise(0);
+      smp_mode   = 1;
+      ready_mode = 0;
+      configure(1, 0, 6, 0);
+      guess = 0;
+      for (int k = 0; k < 3; k++) begin
+        ring_lock(phases[k]);
+        access_latency(k, guess, latency);
+        if (latency < 3)
+          break;
+        note($sformatf("ring edge %0.2f clk period after clk: an access acts %0d core edges after its last byte",
+                       phases[k], latency));
+        guess = latency;
+        for (int round = 0; round < 3; round++) begin
+          if (committed.bank == 0)
+            commit_round(round, latency, 2, 1, 7, 1);
+          else
+            commit_round(round, latency, 1, 0, 6, 0);
+        end
+      end
+      ring_period_ns = RING_NS;
+      readback_all();
+    endtask
+
+    task test_commit_marker();
+      start_run(150000.0);
+      commit_marker_cases();
     endtask
 
     // ------------------------------------------------------------------------
@@ -2174,6 +2436,12 @@ package stcd_bench_pkg;
       stray_allowed       = 1'b0;
       packet_bytes        = 0;
       forward_latency_max = 6;
+      clk_edge_ns         = 0.0;
+      ring_edge_ns        = 0.0;
+      ring_period_ns      = RING_NS;
+      ring_stretch_ns     = 0.0;
+      plan_armed          = 1'b0;
+      ring_in_bytes       = 0;
       readback_running    = 1'b0;
       readback_stop       = 1'b0;
       out_frame           = null;
@@ -2189,6 +2457,10 @@ package stcd_bench_pkg;
         lane_open[c]    = null;
         out_next[c]     = 0;
         out_done[c]     = 0;
+        plan_offset[c]  = 0;
+        plan_edge[c]    = -1;
+        plan_frame[c]   = null;
+        plan_set[c]     = null;
       end
       shadow_reset();
     endfunction
@@ -2200,18 +2472,19 @@ package stcd_bench_pkg;
     task run();
       note($sformatf("test %s, clk period %0.3f ns, STATES %0d", test_name, period_ns, STATES));
       case (test_name)
-        "workload":     test_workload();
-        "saturated":    test_saturated();
-        "paced":        test_paced();
-        "snr":          test_snr();
-        "config":       test_config();
-        "ring":         test_ring();
-        "ring_reset":   test_ring_reset();
-        "core_reset":   test_core_reset();
-        "backpressure": test_backpressure();
-        "pilot":        test_pilot();
-        "frames":       test_frames();
-        default:        fail($sformatf("unknown test %s", test_name));
+        "workload":      test_workload();
+        "saturated":     test_saturated();
+        "paced":         test_paced();
+        "snr":           test_snr();
+        "config":        test_config();
+        "ring":          test_ring();
+        "ring_reset":    test_ring_reset();
+        "core_reset":    test_core_reset();
+        "backpressure":  test_backpressure();
+        "pilot":         test_pilot();
+        "frames":        test_frames();
+        "commit_marker": test_commit_marker();
+        default:         fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
     endtask

@@ -8,8 +8,6 @@ module stcd_tb;
 
   import stcd_bench_pkg::*;
 
-  localparam real RING_NS = 20.0;
-
   stcd_pins  pins ();
   stcd_bench bench;
 
@@ -77,16 +75,20 @@ module stcd_tb;
     end
   end
 
-  // The ring clock starts at an odd offset and is asynchronous to clk.
+  // The ring clock starts at an odd offset and is asynchronous to clk. A
+  // test can lock it to clk for a while, so its low phase is asked of the
+  // bench each cycle.
   initial begin
+    real low_ns;
     pins.ring_clk = 1'b0;
     #(3.3 + 0.001 * $urandom_range(0, 5000));
     forever begin
       ring_rise_at  = $realtime;
       pins.ring_clk = 1'b1;
-      #(RING_NS / 2.0);
+      #(bench.ring_period_ns / 2.0);
       pins.ring_clk = 1'b0;
-      #(RING_NS / 2.0);
+      low_ns = bench.ring_low_ns();
+      #(low_ns);
     end
   end
 
