@@ -81,10 +81,13 @@ package stcd_bench_pkg;
                      frames_checked, readbacks_checked));
       foreach (error_kinds[kind])
         note($sformatf("%6d errors beginning \"%s\"", error_kinds[kind], kind));
-      if (errors == 0)
+      // $error as well, so that the simulator's exit status shows the failure
+      if (errors == 0) begin
         $display("BENCH PASS");
-      else
+      end else begin
+        $error("%0d errors", errors);
         $display("BENCH FAIL");
+      end
       $finish;
     endfunction
 

@@ -17,8 +17,8 @@ module stcd_tb;
   // flip-flop, and the simulator re-runs that logic on every write to an
   // interface member, so the time step never settles. The design therefore
   // takes these three pins through copies that change only with the value.
-  logic dut_rst_n      = 1'b0;
-  logic dut_ring_rst_n = 1'b0;
+  logic dut_rst_n;
+  logic dut_ring_rst_n;
   logic dut_scan_mode  = 1'b0;
 
   always @(pins.rst_n)
