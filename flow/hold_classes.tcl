@@ -166,7 +166,8 @@ proc clock_branch {inst} {
 set ps 1e12
 out ""
 out "Endpoints under the repair margin of $HOLD_MARGIN ps with no hold buffer, wires from placement"
-out "(skew: capture less launch clock arrival, data: launch clock to endpoint, medians in ps, FF only)"
+out "(skew: capture less launch clock arrival with the 5% derates and the reconvergence credit,"
+out " data: launch clock to endpoint, medians in ps, FF only)"
 out [format "%-12s %-36s %6s %8s %8s %8s %8s  %s" scene class miss "<margin" worst skew data example]
 foreach scene [sta::scenes] {
     set name [$scene name]
@@ -197,7 +198,7 @@ foreach scene [sta::scenes] {
             set class [expr {[lindex $launch 0] eq [lindex $capture 0] ? "scan shift, one gated clock" : "scan shift, two gated clocks"}]
         }
         set launch_time [expr {[llength $launch] ? [lindex $launch 1] : 0.0}]
-        set skew [expr {[$end target_clk_arrival] * $ps - $launch_time}]
+        set skew [expr {([$end target_clk_arrival] + [$end crpr]) * $ps - $launch_time}]
         set data [expr {[$end data_arrival_time] * $ps - $launch_time}]
         dict lappend classes $class [list $slack $skew $data [get_full_name $endpoint]]
     }

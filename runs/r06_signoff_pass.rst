@@ -44,10 +44,13 @@ IR drop VDD            1.70%           1.70%           1.70%
 Placed cells           66,994          not kept        66,529
 =====================  ==============  ==============  ==============
 
-Setup at the slow corner is 77 ps, 6.6% of the period, and its worst path
-runs through the ACS array. The per-state loop slack from the project's
-own script is lower than the sign-off's worst slack because that script
-reads the flow's extraction. Power, IR drop and all paths through the RAMs
+Setup at the slow corner is 77 ps, 6.6% of the period. Its worst path runs
+through the pilot estimator's accumulation adder, not through the ACS array,
+as the sign-off report of the identical rebuild R07 shows. The worst ACS
+state loop from the project's own script (+85.1 ps, state 15) is therefore
+8 ps above the block's worst setup slack (+77.1 ps), not below it. The
+script times the loops on the flow's extraction, and the sign-off extracts
+again. Power, IR drop and all paths through the RAMs
 are estimates, because the RAMs have typical views only. Crossings in the
 shift mode were not searched by the sign-off command, and its shift reset
 entry is taken on its written reason.
