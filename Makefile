@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/equiv.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/checks.mk
 include flow/own_checks.mk
 

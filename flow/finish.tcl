@@ -34,4 +34,9 @@ save_results
 extract_parasitics -ext_model_file $EXTRACTION_RULES
 write_spef $results_dir/$design.spef
 read_spef $results_dir/$design.spef
+
+# The port budgets take their reference register from the clock arrivals,
+# which the session read before the parasitics: read again, so that the
+# final report counts from the same register as sign-off.
+read_modes
 report_step final

@@ -1,0 +1,214 @@
+# ==================================================================
+# handoff.mk : hand-off set for chip integration
+# ==================================================================
+
+# Included after backend.mk, whose final layout and views it collects.
+# The set follows the layout's content stamps like any later stage.  To
+# collect a layout that is already built without remaking it, give make
+# -o with the full path of the final database (build/final/stcd.odb).
+
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_BAD_DIR ?= $(BUILD)/handoff-bad
+HANDOFF_THREADS ?= 4
+HANDOFF_TIMEOUT ?= 900
+
+# Largest difference in ps between a worst slack of the hand-off SDC and
+# that of the final layout's own report.  The layout's timer and the plain
+# one differ by up to 4.3 ps on one cell arc (AO32x1, B1 to Y, R06).
+HANDOFF_SLACK_TOLERANCE ?= 5
+
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+HANDOFF_FIGURES        ?= runs/signoff.csv
+
+# The kit's clock gates give their rising CLK to GCLK arc a condition on
+# ENA and SE, which the plain timer drops once scan_mode holds SE at 1,
+# so that every gated register is untimed in shift.  The plain sessions
+# read run-time copies of the sequential libraries without that
+# condition, as sign-off does.
+HANDOFF_LIB_DIR   := $(BUILD)/handoff-liberty
+HANDOFF_LIB_STAMP := $(HANDOFF_LIB_DIR)/copied.txt
+KIT_SLOW_LIBS     := $(call settings_value,SLOW_LIB_FILES)
+KIT_FAST_LIBS     := $(call settings_value,FAST_LIB_FILES)
+KIT_SEQ_LIBS      := $(foreach lib,$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))
+handoff_libs       = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+HANDOFF_SLOW_LIBS := $(call handoff_libs,$(KIT_SLOW_LIBS))
+HANDOFF_FAST_LIBS := $(call handoff_libs,$(KIT_FAST_LIBS))
+
+$(HANDOFF_LIB_STAMP): flow/settings.tcl
+	@mkdir -p $(HANDOFF_LIB_DIR)
+	@rm -f $@
+	@for lib in $(KIT_SEQ_LIBS); do \
+	    copy=$(HANDOFF_LIB_DIR)/$$(basename $$lib); \
+	    sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $$lib > $$copy; \
+	    removed=$$(( $$(wc -l < $$lib) - $$(wc -l < $$copy) )); \
+	    [ $$removed -gt 0 ] || { echo "Hand-off: no clock gate condition found in $$lib"; exit 1; }; \
+	    echo "$$(basename $$lib): $$removed conditions removed" >> $@.tmp; \
+	done
+	@mv $@.tmp $@
+
+# The platform has one set of extraction rules, at nominal RC, and the
+# flow and sign-off time every corner with it.
+EXTRACTION_RULES := $(call settings_value,EXTRACTION_RULES)
+SPEF_CORNER      := nominal
+
+# ------------------------------------------------------------------
+# Files of the set
+# ------------------------------------------------------------------
+
+HANDOFF_GDS      := $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+HANDOFF_LEF      := $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+HANDOFF_SS_LIB   := $(HANDOFF_DIR)/$(DESIGN_NAME)_ss.lib
+HANDOFF_FF_LIB   := $(HANDOFF_DIR)/$(DESIGN_NAME)_ff.lib
+HANDOFF_NETLIST  := $(HANDOFF_DIR)/$(DESIGN_NAME).v
+HANDOFF_SPEF     := $(HANDOFF_DIR)/$(DESIGN_NAME)_$(SPEF_CORNER).spef
+HANDOFF_PINS     := $(HANDOFF_DIR)/$(DESIGN_NAME)_pin_order.txt
+HANDOFF_SDC      := $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc
+HANDOFF_CHECKS   := $(HANDOFF_DIR)/logs/check_func.txt $(HANDOFF_DIR)/logs/check_shift.txt
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
+
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
+                 $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
+
+# ------------------------------------------------------------------
+# Copies of the final layout
+# ------------------------------------------------------------------
+
+# The rules of the GDS and the views go by file dates, so a script that
+# is merely touched would make them again from a layout that sign-off
+# has judged already.  Here they are made only when missing or older
+# than the final layout.
+handoff_stale = $(shell for file in $(1); do [ $$file -nt $(FINAL_DB) ] || echo $$file; done)
+HANDOFF_REMAKE := $(call handoff_stale,$(GDS) $(VIEWS))
+
+# $(call handoff_copy,SOURCE,LAYOUT VIEW): a copy is replaced only when
+# its content differs, so that the checks on it run again only then.
+define handoff_copy
+@test -s $(1) || { echo "Hand-off: no $(1)"; exit 1; }
+$(if $(2),@test $(1) -nt $(FINAL_DB) || { echo "Hand-off: $(1) is older than $(FINAL_DB) (make gds views)"; exit 1; })
+@mkdir -p $(@D)
+@cmp -s $(1) $@ || cp $(1) $@
+endef
+
+$(HANDOFF_GDS): $(FINAL_DB) $(filter $(GDS),$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(GDS),view)
+
+$(HANDOFF_LEF): $(FINAL_DB) $(filter %.lef,$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(VIEWS_DIR)/$(DESIGN_NAME).lef,view)
+
+$(HANDOFF_SS_LIB): $(FINAL_DB) $(filter %_ss.lib,$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib,view)
+
+$(HANDOFF_FF_LIB): $(FINAL_DB) $(filter %_ff.lib,$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib,view)
+
+$(HANDOFF_NETLIST): $(FINAL_DB) FORCE
+	$(call handoff_copy,$(FINAL_DIR)/$(DESIGN_NAME).v)
+
+$(HANDOFF_SPEF): $(FINAL_DB) FORCE
+	$(call handoff_copy,$(FINAL_DIR)/$(DESIGN_NAME).spef)
+
+$(HANDOFF_PINS): flow/pin_order.txt
+	$(call handoff_copy,$<)
+
+# ------------------------------------------------------------------
+# Constraints resolved for the routed macro
+# ------------------------------------------------------------------
+
+# $(call write_handoff_sdc,COMMITTED SDC)
+define write_handoff_sdc
+@echo "Hand-off SDC: $(notdir $@) from $(1)"
+@mkdir -p $(HANDOFF_DIR)/logs
+@env LIB_FILES="$(HANDOFF_SLOW_LIBS)" NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) \
+    TOP=$(DESIGN_NAME) SDC=$(1) OUT=$@ \
+    timeout $(HANDOFF_TIMEOUT) sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+    > $(HANDOFF_DIR)/logs/write_$(notdir $@).log 2>&1 \
+    || { tail -5 $(HANDOFF_DIR)/logs/write_$(notdir $@).log; rm -f $@; exit 1; }
+endef
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc: $(SDC_FUNC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sdc.tcl $(HANDOFF_LIB_STAMP)
+	$(call write_handoff_sdc,$(SDC_FUNC))
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sdc.tcl $(HANDOFF_LIB_STAMP)
+	$(call write_handoff_sdc,$(SDC_SHIFT))
+
+# ------------------------------------------------------------------
+# SDC check
+# ------------------------------------------------------------------
+
+# $(call run_handoff_sta,MODE,SDC,CHECK,CORNER,LIBERTY,LAYOUT REPORT,LOG)
+# runs one plain timing session and sets status.  Any warning in it
+# fails, as does a session that ends without its PASS line.
+define run_handoff_sta
+env LIB_FILES="$(5)" NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) TOP=$(DESIGN_NAME) \
+    SDC=$(2) MODE=$(1) CHECK=$(3) CORNER=$(4) LAYOUT_REPORT=$(6) TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) \
+    timeout $(HANDOFF_TIMEOUT) sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sta.tcl \
+    > $(7) 2>&1; \
+status=$$?; \
+grep "^handoff_sta: \(PASS\|FAIL\)" $(7); \
+if grep -q "^Warning" $(7); then \
+    grep "^Warning" $(7) | head -5; echo "handoff_sta: FAIL, warnings in $(7)" | tee -a $(7); status=1; \
+fi; \
+[ $$status -eq 0 ] && grep -q "^handoff_sta: PASS" $(7) || status=1
+endef
+
+# The tolerance is kept in a file of its own, so that a new value runs
+# the checks again.
+HANDOFF_TOLERANCE_FILE := $(HANDOFF_DIR)/logs/check_tolerance.txt
+
+$(HANDOFF_TOLERANCE_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "$(HANDOFF_SLACK_TOLERANCE) ps" | cmp -s - $@ || echo "$(HANDOFF_SLACK_TOLERANCE) ps" > $@
+
+# Setup at SS and hold at FF in each mode, against the layout's reports
+# of that mode and corner
+$(HANDOFF_CHECKS): $(HANDOFF_DIR)/logs/check_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc \
+        $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sta.tcl $(HANDOFF_TOLERANCE_FILE) $(HANDOFF_LIB_STAMP) \
+        $(FINAL_DIR)/final_setup_%_slow.rpt $(FINAL_DIR)/final_hold_%_fast.rpt
+	@echo "Hand-off SDC check: $*"
+	@rm -f $@ $(HANDOFF_MANIFEST)
+	@$(call run_handoff_sta,$*,$<,setup,SS,$(HANDOFF_SLOW_LIBS),$(FINAL_DIR)/final_setup_$*_slow.rpt,$(@D)/sta_$*_setup.log); \
+	    exit $$status
+	@$(call run_handoff_sta,$*,$<,hold,FF,$(HANDOFF_FAST_LIBS),$(FINAL_DIR)/final_hold_$*_fast.rpt,$(@D)/sta_$*_hold.log); \
+	    exit $$status
+	@grep -h "^handoff_sta: PASS" $(@D)/sta_$*_setup.log $(@D)/sta_$*_hold.log > $@
+
+# ------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------
+
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py FORCE
+	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --design $(DESIGN_NAME) \
+	    --report $(HANDOFF_SIGNOFF_REPORT) --figures $(HANDOFF_FIGURES) \
+	    --layout-def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --spef $(HANDOFF_SPEF) --spef-corner $(SPEF_CORNER) --extraction-rules $(EXTRACTION_RULES) \
+	    --sdc $(HANDOFF_SDC) --checks $(HANDOFF_CHECKS) --out $@
+
+.PHONY: handoff handoff-check-bad
+handoff: $(HANDOFF_MANIFEST)
+	@sed -n '/^Design/,/^$$/p' $(HANDOFF_MANIFEST)
+
+# ------------------------------------------------------------------
+# Check on altered constraints
+# ------------------------------------------------------------------
+
+# Each edit spoils the functional hand-off SDC in one way, and the check
+# passes only if the setup session then fails.
+HANDOFF_BAD_EDITS := $(sort $(wildcard tests/cases/handoff_sdc_bad/*.sed))
+
+handoff-check-bad: $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+	@test -n "$(HANDOFF_BAD_EDITS)" || { echo "Hand-off SDC check: no edits in tests/cases/handoff_sdc_bad"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@missed=0; \
+	for edit in $(HANDOFF_BAD_EDITS); do \
+	    bad=$(HANDOFF_BAD_DIR)/$$(basename $$edit .sed).sdc; \
+	    sed -f $$edit $< > $$bad; \
+	    if cmp -s $< $$bad; then echo "Hand-off SDC check: $$edit changed nothing"; exit 1; fi; \
+	    echo "Hand-off SDC check: $$edit must fail"; \
+	    $(call run_handoff_sta,func,$$bad,setup,SS,$(HANDOFF_SLOW_LIBS),$(FINAL_DIR)/final_setup_func_slow.rpt,$$bad.log); \
+	    if [ $$status -ne 0 ] && grep -q "^handoff_sta: FAIL" $$bad.log; then \
+	        echo "Hand-off SDC check: the fault was found"; \
+	    else \
+	        echo "Hand-off SDC check: the fault was missed"; missed=1; \
+	    fi; \
+	done; \
+	exit $$missed
