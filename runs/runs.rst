@@ -20,6 +20,7 @@ R03    work tree  sign-off         +108.1    0          +10.0     0          0  
 R04    a23c93e+   sign-off PASS    +88.9     0          +9.6      0          0      16,882 um2    ``r04_signoff_pass.rst``
 R05    45da9ab    sign-off FAIL    +77.1     0          +10.1     0          0      16,822 um2    ``r05_step_reset_signoff.rst``
 R06    e23d43a    sign-off PASS    +77.1     0          +10.1     0          0      16,823 um2    ``r06_signoff_pass.rst``
+R07    a2828e9    sign-off PASS    +77.1     0          +10.1     0          0      16,823 um2    ``r07_clean_signoff.rst``
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
