@@ -17,9 +17,18 @@ module stcd_tb;
   // flip-flop, and the simulator re-runs that logic on every write to an
   // interface member, so the time step never settles. The design therefore
   // takes these three pins through copies that change only with the value.
-  logic dut_rst_n;
-  logic dut_ring_rst_n;
+  logic dut_rst_n      = 1'b1;
+  logic dut_ring_rst_n = 1'b1;
   logic dut_scan_mode  = 1'b0;
+
+  // The reset copies start high and take the pins' value 0.1 ns later, so
+  // that the reset synchronisers see a falling edge at power-up in every
+  // simulator, two-state or four-state, whatever the pins held at time 0.
+  initial begin
+    #0.1;
+    dut_rst_n      = pins.rst_n;
+    dut_ring_rst_n = pins.ring_rst_n;
+  end
 
   always @(pins.rst_n)
     if (dut_rst_n !== pins.rst_n)
