@@ -21,6 +21,7 @@ R04    a23c93e+   sign-off PASS    +88.9     0          +9.6      0          0  
 R05    45da9ab    sign-off FAIL    +77.1     0          +10.1     0          0      16,822 um2    ``r05_step_reset_signoff.rst``
 R06    e23d43a    sign-off PASS    +77.1     0          +10.1     0          0      16,823 um2    ``r06_signoff_pass.rst``
 R07    a2828e9    sign-off PASS    +77.1     0          +10.1     0          0      16,823 um2    ``r07_clean_signoff.rst``
+R08    bad6007    sign-off FAIL    +86.7     0          +10.2     0          0      16,400 um2    ``r08_chain_order_signoff.rst``
 =====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
