@@ -232,6 +232,7 @@ package stcd_bench_pkg;
     // Core reset tracking
     bit          core_resetting;
     bit          core_reset_seen;
+    bit          ring_reset_seen;
     int          core_fall_edges;
     int          core_rise_edges;
     int          core_epoch;
@@ -385,6 +386,10 @@ package stcd_bench_pkg;
       bit_chan_held = vif.bit_chan;
 
       if (!(vif.bit_valid === 1'b1 && vif.bit_ready === 1'b1))
+        return;
+      // a transfer at the first or second edge of the power-up reset carries
+      // the random start state of the gate-level runs
+      if (!core_reset_seen)
         return;
       if ($isunknown(vif.bit_chan) || $isunknown(vif.bit_data)) begin
         fail($sformatf("bit word %h of channel %b holds unknown bits", vif.bit_data, vif.bit_chan));
@@ -648,6 +653,7 @@ package stcd_bench_pkg;
     endfunction
 
     function void ring_flush();
+      ring_reset_seen = 1'b1;
       ring_epoch++;
       for (int k = 0; k < forward_maybe.size(); k++)
         forward_maybe[k] = 1'b1;
@@ -738,7 +744,11 @@ package stcd_bench_pkg;
       if (ring_quiet() && vif.ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b during a ring reset", vif.ring_out_valid));
 
-      if (vif.ring_out_valid === 1'b1) begin
+      // bytes from the power-up state, before the first ring reset has
+      // acted, are not judged
+      if (!ring_reset_seen) begin
+        packet_bytes = 0;
+      end else if (vif.ring_out_valid === 1'b1) begin
         if (packet_bytes == 0)
           packet_start = ring_cycle;
         packet[packet_bytes] = vif.ring_out_data;
@@ -2429,6 +2439,7 @@ package stcd_bench_pkg;
       bit_waiting         = 1'b0;
       core_resetting      = 1'b0;
       core_reset_seen     = 1'b0;
+      ring_reset_seen     = 1'b0;
       core_epoch          = 0;
       ring_transfers      = 0;
       ring_resetting      = 1'b0;
