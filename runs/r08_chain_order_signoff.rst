@@ -38,20 +38,25 @@ one error at the second clock edge::
 
    1.764 ns  ERROR  word 8e054984 of channel 2 arrived with no frame of that channel complete
 
-Commit d58e1da had removed the initial value of the testbench's copies of
-``rst_n`` and ``ring_rst_n``, so that the four-state simulator would see a
-falling edge at power-up. The gate-level runs fill uninitialised testbench
-variables with random values. Where a copy started at 1 and the pin already
-held 0, the copy never changed, the reset synchronisers were never cleared,
-and the outputs kept their random start. The RTL runs start every variable
-at 0 and passed.
+The design's reset takes effect at the outputs right after the second edge
+of a reset, and the interface specification lets a transfer at the first
+or second edge complete. At power-up the gate-level runs start every
+register and every uninitialised testbench variable at random. From starts
+1 and 3, ``bit_valid`` was high at the second edge and the bit monitor
+judged the random word. Commit d58e1da, which removed the initial value of
+the testbench's copies of ``rst_n`` and ``ring_rst_n`` so that the
+four-state simulator would see a falling edge, changed which variables are
+drawn at random and so the start state of those two seeds. R07's random
+starts happened to hold ``bit_valid`` low there.
 
-The copies now start at 1 and take the pins' value 0.1 ns later, before the
-first clock edge, which gives a falling edge in every simulator. The twelve
-runs pass in the four-state simulator, and the sign-off's gate-level check
-run alone on the netlists of this run passed with the fixed testbench (see
-R09). The layout does not depend on the testbench, so R09 builds the same
-database.
+The bit and ring monitors now judge transfers only once the first reset of
+their domain has acted, and the copies start at 1 and take the pins' value
+0.1 ns later, before the first clock edge, which gives a falling edge in
+every simulator without a random start. The twelve runs pass in the
+four-state simulator, and the sign-off's bench and gate-level checks, run
+alone on the netlists of this run with the fixed testbench, passed 16 of 16
+and 24 of 24 (the copies alone still failed the same runs). The layout does
+not depend on the testbench, so R09 builds the same database.
 
 3 Figures
 =========
