@@ -47,7 +47,7 @@ judged the random word. Commit d58e1da, which removed the initial value of
 the testbench's copies of ``rst_n`` and ``ring_rst_n`` so that the
 four-state simulator would see a falling edge, changed which variables are
 drawn at random and so the start state of those two seeds. R07's random
-starts happened to hold ``bit_valid`` low there.
+starts gave no such word.
 
 The bit and ring monitors now judge transfers only once the first reset of
 their domain has acted, and the copies start at 1 and take the pins' value
