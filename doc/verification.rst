@@ -20,7 +20,10 @@ a waiting bit word holds), the rule for ``smp_ready``, the round-robin order
 of frames that become ready together, and the absence of stray ring bytes.
 
 The twelve runs are listed below. Together they take about 18 s in the
-sign-off's build.
+sign-off's build. They also pass in the simulator in four states, which
+exits with status 1 when a run fails. Transfers at the first two edges of
+the power-up reset are not judged, because the reset has not yet acted
+there and the gate-level runs start every register at random.
 
 ================================  ===========================================================
 Run                               Content
@@ -109,7 +112,14 @@ Check                           Content                                         
 ``reset-xcheck``                four-state run from power-up, no handshake output   ``make ci-flow``,
                                 unknown after the reset                             ``make signoff``
 ``equivalence``                 placed netlist proved equal to the RTL from reset   ``make ci-flow``
+``handoff``                     plain SDC of each mode read into a plain timing     ``make handoff``,
+                                session with no warning, worst setup (SS) and hold  ``make handoff-check-bad``
+                                (FF) within 5 ps of the final layout's report
 ==============================  ==================================================  ======================
+
+``make hold-classes`` is a report, not a check. It counts the hold buffers
+of each stage by the class of the endpoint that they reach and times every
+endpoint again without them (run record R07).
 
 4 Known weaknesses
 ==================
@@ -141,3 +151,16 @@ Check                           Content                                         
   together at one phase, and leaves single resets to the testbench.
 - The scan flush is a zero-delay run. Shift-mode timing is left to the
   sign-off's timing check.
+- A spurious bit word or ring byte at the first two edges of the power-up
+  reset would not be seen, because the monitors start judging once the
+  first reset has acted.
+- The hand-off SDC ties every port delay to the register nearest the mean
+  clock arrival at SS, where the sign-off chooses that register at each
+  corner. Its check compares the plain session with the layout's own timer,
+  which differs from OpenSTA by up to 4.3 ps on one cell arc, so the
+  tolerance is 5 ps. The shift mode is checked with copies of the kit's
+  sequential libraries whose clock gate arc has no condition on SE, as in
+  the sign-off, because OpenSTA leaves every gated register untimed in that
+  mode otherwise.
+- The global-route stage adds about eight hold buffers for each endpoint
+  that it repairs (1,032 for 126 endpoints in R08), which was not traced.
