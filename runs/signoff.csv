@@ -3,16 +3,16 @@ stcd,bench_capacity_mbps,425.34
 stcd,bench_steps_per_cycle,1.0004
 stcd,bench_traffic_end_ns,27132.1
 stcd,bench_traffic_start_ns,6455.2
-stcd,cell_area_um2,9800.19
+stcd,cell_area_um2,9377.32
 stcd,core_area_um2,28407.7
 stcd,die_area_um2,29914.2
 stcd,excepted_endpoints,3014
 stcd,exceptions,15
-stcd,hold_slack_ns,0.010133
+stcd,hold_slack_ns,0.01016
 stcd,max_delays_ns,31.176
 stcd,period_ns,1.176
-stcd,power_mw,63.9349
-stcd,setup_slack_ns,0.077144
+stcd,power_mw,63.8734
+stcd,setup_slack_ns,0.08673
 stcd,synth_cells,55053
 stcd,timed_endpoints,45472
-stcd,wire_length_um,416001
+stcd,wire_length_um,409039
