@@ -124,25 +124,25 @@ committed set at each frame marker and keeps it with that frame for its pilot
 estimate, its recursion and its output. A ``COMMIT`` that is done in the same
 cycle as a marker beat is taken applies to that frame.
 
-==========  ==========  ====  =======  ==============================================
-Address     Name        Access Reset   Content
-==========  ==========  ====  =======  ==============================================
-0x00        STEP        rw    0x06     [3:0] LMS step shift mu
-0x01        NLEN        rw    0x0F     [3:0] frame length, N = 64 (NLEN + 1), 1 .. 15
-0x02        PLEN        rw    0x00     [3:0] pilot length, P = 64 (PLEN + 1), 0 .. 14
-0x03        PBANK       rw    0x00     [0] pilot table bank
-0x04        KA_LO       rw    0x00     KA [7:0]
-0x05        KA_HI       rw    0x0B     KA [15:8]
-0x06        KB_LO       rw    0x00     KB [7:0]
-0x07        KB_HI       rw    0x0B     KB [15:8]
-0x08        COMMIT      w     -        any write copies 0x00 to 0x07 into the committed set
-0x09        STATUS      r     0x00     [1:0] pilot bank in use, [7] overrun (cleared when read)
-0x10-0x17   PILOT0_A    rw    0x00     bank 0, qA: byte m holds qA[8m+7 .. 8m]
-0x18-0x1F   PILOT0_B    rw    0x00     bank 0, qB
-0x20-0x27   PILOT1_A    rw    0x00     bank 1, qA
-0x28-0x2F   PILOT1_B    rw    0x00     bank 1, qB
-0x40-0x7F   READBACK    r     0x00     channel c at 0x40 + 16 c, section 4.3
-==========  ==========  ====  =======  ==============================================
+==========  ==========  ======  =======  ==============================================
+Address     Name        Access  Reset    Content
+==========  ==========  ======  =======  ==============================================
+0x00        STEP        rw      0x06     [3:0] LMS step shift mu
+0x01        NLEN        rw      0x0F     [3:0] frame length, N = 64 (NLEN + 1), 1 .. 15
+0x02        PLEN        rw      0x00     [3:0] pilot length, P = 64 (PLEN + 1), 0 .. 14
+0x03        PBANK       rw      0x00     [0] pilot table bank
+0x04        KA_LO       rw      0x00     KA [7:0]
+0x05        KA_HI       rw      0x0B     KA [15:8]
+0x06        KB_LO       rw      0x00     KB [7:0]
+0x07        KB_HI       rw      0x0B     KB [15:8]
+0x08        COMMIT      w       -        any write copies 0x00 to 0x07 into the committed set
+0x09        STATUS      r       0x00     [1:0] pilot bank in use, [7] overrun (cleared when read)
+0x10-0x17   PILOT0_A    rw      0x00     bank 0, qA: byte m holds qA[8m+7 .. 8m]
+0x18-0x1F   PILOT0_B    rw      0x00     bank 0, qB
+0x20-0x27   PILOT1_A    rw      0x00     bank 1, qA
+0x28-0x2F   PILOT1_B    rw      0x00     bank 1, qB
+0x40-0x7F   READBACK    r       0x00     channel c at 0x40 + 16 c, section 4.3
+==========  ==========  ======  =======  ==============================================
 
 A write of ``NLEN = 0`` is refused. A ``COMMIT`` is refused when ``PLEN`` is not
 below ``NLEN`` (``P`` would exceed ``N - 64``), and the committed set is then

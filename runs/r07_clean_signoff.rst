@@ -124,19 +124,19 @@ DEF first holds them and by the class of the endpoint that each reaches,
 and then removes them all and times every endpoint again, with wires
 estimated from placement. The table gives the buffers of each class.
 
-==================================  =====  ======  ====  =====
-Class of the endpoint reached       Tree   Global  ECO   Total
-==================================  =====  ======  ====  =====
-Scan input (SI) of a scan flop      3,902  785     720   5,408
-Data, sample buffer                 359    175     95    629
-Data, branch metrics                139    116     34    289
-Data, ACS                           95     121     58    274
-Data, ring link                     208    36      0     244
-Data, register file                 98     21      77    196
-Output ports                        87     6       0     93
-Other data and logic inputs         211    157     82    449
-Total                               5,099  1,417   1,066 7,582
-==================================  =====  ======  ====  =====
+==================================  =====  ======  =====  =====
+Class of the endpoint reached       Tree   Global  ECO    Total
+==================================  =====  ======  =====  =====
+Scan input (SI) of a scan flop      3,902  785     720    5,408
+Data, sample buffer                 359    175     95     629
+Data, branch metrics                139    116     34     289
+Data, ACS                           95     121     58     274
+Data, ring link                     208    36      0      244
+Data, register file                 98     21      77     196
+Output ports                        87     6       0      93
+Other data and logic inputs         211    157     82     449
+Total                               5,099  1,417   1,066  7,582
+==================================  =====  ======  =====  =====
 
 Without the buffers, the endpoints under the repair margin of 10 ps at FF
 fall into the classes below. Skew is the capture clock's arrival less the

@@ -11,19 +11,19 @@ and its main figures. Timing is at the slow corner (SS, 0.63 V, 100 C) with
 5% OCV unless a record says otherwise. A record of each run stands beside
 this table.
 
-=====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
-Run    Commit     Stage reached    WNS (ps)  TNS (ps)   Hold (ps) Overflow   DRC    Area          Record
-=====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
-R01    aa52164    synthesis        --        --         --        --         --     7,965 um2     ``r01_first_synthesis.rst``
-R02    aa52164    placement        +86.5     0          --        --         --     16,107 um2    ``r02_first_placement.rst``
-R03    work tree  sign-off         +108.1    0          +10.0     0          0      16,898 um2    ``r03_first_route_and_signoff.rst``
-R04    a23c93e+   sign-off PASS    +88.9     0          +9.6      0          0      16,882 um2    ``r04_signoff_pass.rst``
-R05    45da9ab    sign-off FAIL    +77.1     0          +10.1     0          0      16,822 um2    ``r05_step_reset_signoff.rst``
-R06    e23d43a    sign-off PASS    +77.1     0          +10.1     0          0      16,823 um2    ``r06_signoff_pass.rst``
-R07    a2828e9    sign-off PASS    +77.1     0          +10.1     0          0      16,823 um2    ``r07_clean_signoff.rst``
-R08    bad6007    sign-off FAIL    +86.7     0          +10.2     0          0      16,400 um2    ``r08_chain_order_signoff.rst``
-R09    c4b42bb    sign-off PASS    +86.7     0          +10.2     0          0      16,400 um2    ``r09_release_signoff.rst``
-=====  =========  ===============  ========  =========  ========  =========  =====  ============  =====================================
+===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
+Run  Commit     Stage reached  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area        Record
+===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
+R01  aa52164    synthesis      --        --        --         --        --   7,965 um2   ``r01_first_synthesis.rst``
+R02  aa52164    placement      +86.5     0         --         --        --   16,107 um2  ``r02_first_placement.rst``
+R03  work tree  sign-off       +108.1    0         +10.0      0         0    16,898 um2  ``r03_first_route_and_signoff.rst``
+R04  a23c93e+   sign-off PASS  +88.9     0         +9.6       0         0    16,882 um2  ``r04_signoff_pass.rst``
+R05  45da9ab    sign-off FAIL  +77.1     0         +10.1      0         0    16,822 um2  ``r05_step_reset_signoff.rst``
+R06  e23d43a    sign-off PASS  +77.1     0         +10.1      0         0    16,823 um2  ``r06_signoff_pass.rst``
+R07  a2828e9    sign-off PASS  +77.1     0         +10.1      0         0    16,823 um2  ``r07_clean_signoff.rst``
+R08  bad6007    sign-off FAIL  +86.7     0         +10.2      0         0    16,400 um2  ``r08_chain_order_signoff.rst``
+R09  c4b42bb    sign-off PASS  +86.7     0         +10.2      0         0    16,400 um2  ``r09_release_signoff.rst``
+===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
 tree, committed right after it as the next commit. ``signoff.csv`` holds
