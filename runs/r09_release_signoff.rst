@@ -67,6 +67,13 @@ Lines and branches         99.8% / 99.7%   99.8% / 99.7%
 Mutants caught             29/30, 17/20    29/30, 17/20
 =========================  ==============  ==============
 
+Of the 63.87 mW, 51.36 mW are the RAMs': 19.36 mW of their Liberty power
+(2.42 mW each, mostly the clock pin's internal power, 0.13 mW leakage) and
+32 mW that the sign-off adds from the specification's assumption of 6 mW
+for each sample RAM and 2 mW for each survivor RAM. The logic, clock tree
+and registers take the other 12.5 mW. All these figures come from the
+typical corner and the RAMs' typical views, so they are estimates.
+
 The figures that moved are explained in the record of R08: the scan chains
 follow the clock gates, and the ECO pads no endpoint that meets its margin.
 Synthesis, coverage and mutants did not change. The survivors are the three
