@@ -48,3 +48,30 @@ define run_check
 env $(3) $(PNR) -exit -no_splash $(1) > $(2) 2>&1; status=$$?; \
     grep -E "^(PASS|FAIL|CHECK)|^[a-z_]+: (PASS|FAIL)" $(2); exit $$status
 endef
+
+# $(call run_layout_script,SCRIPT,RESULTS,LOG,ENVIRONMENT): a layout
+# script of its own, such as an ECO's, in place of flow/run_stage.tcl
+define run_layout_script
+env RESULTS_DIR=$(2) DESIGN_NAME=$(DESIGN_NAME) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
+    $(PNR) -exit -no_splash -threads $(THREADS) -log $(3) \
+    $(1) > /dev/null 2>&1 \
+    || { grep -B2 -A2 -i "error" $(3) | tail -20; exit 1; }
+endef
+
+# ------------------------------------------------------------------
+# Simulator programs of the ECO's studies
+# ------------------------------------------------------------------
+
+# $(call build_program,FOLDER,TOP,FILES): a simulator program of its own,
+# such as the model study's or the testbench's long runs
+define build_program
+poppy verilate --binary --timing -O3 --top-module $(2) -Wno-fatal -Wno-lint -Wno-style \
+    -Mdir $(1) -j $(THREADS) $(3) > $(1).log 2>&1 \
+    || { tail -20 $(1).log; exit 1; }
+endef
+
+# $(call sim_check,TOP,FILES,LOG,WORDS): a self-checking run of the
+# simulator, in four states
+define sim_check
+poppy sim --top $(1) --threads 2 --build-threads 4 $(4) $(2) > $(3) 2>&1
+endef
