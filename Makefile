@@ -8,9 +8,10 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/equiv.mk
 include flow/backend.mk
-include flow/handoff.mk
 include tools/checks.mk
 include flow/own_checks.mk
+include flow/eco1.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
 SIGNOFF_OUT    := $(BUILD)/signoff-runs
@@ -61,7 +62,7 @@ signoff: gds views
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 tools-present:
-	@for tool in signoff verilator openroad klayout python3 $(TOOL_COMMANDS); do \
+	@for tool in signoff verilator openroad klayout python3 patch yosys-abc $(TOOL_COMMANDS); do \
 	    command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
 	done
 

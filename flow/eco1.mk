@@ -1,0 +1,360 @@
+# ==================================================================
+# eco1.mk : functional ECO 1 on the routed layout of release 1.0
+# ==================================================================
+
+# Included after backend.mk.  The release's RTL and scripts stay as they
+# are, so that make rebuilds its routed database; the patch is applied
+# to a copy of the sources, which is synthesized and brought into that
+# database.
+
+ECO1_PATCH ?= eco/stcd_eco1.patch
+ECO1_DIR   ?= $(BUILD)/eco1
+
+ECO1_SRC_DIR    := $(ECO1_DIR)/src
+ECO1_SYNTH_DIR  := $(ECO1_DIR)/synth
+ECO1_CONES_DIR  := $(ECO1_DIR)/cones
+ECO1_LAYOUT_DIR := $(ECO1_DIR)/layout
+ECO1_FINAL_DIR  := $(ECO1_DIR)/final
+ECO1_VIEWS_DIR  := $(ECO1_DIR)/views
+
+# Folders copied whole, and any other that the patch touches
+ECO1_SOURCE_DIRS := rtl model tb
+
+.PHONY: eco1-source eco1-synth eco1-cones eco1-layout eco1-finish eco1-gds eco1-views \
+        eco1-picture eco1 eco1-scan-flush
+
+# ------------------------------------------------------------------
+# Patched source copy
+# ------------------------------------------------------------------
+
+ECO1_DESIGN   := $(ECO1_SRC_DIR)/design.json
+ECO1_TOUCHED   = $(shell sed -n 's|^+++ b/\([^/	]*\)/.*|\1|p' $(ECO1_PATCH) 2>/dev/null | sort -u)
+ECO1_COPIED    = $(sort $(ECO1_SOURCE_DIRS) $(ECO1_TOUCHED))
+
+$(ECO1_DIR)/source.md5: FORCE
+	@test -s $(ECO1_PATCH) || { echo "ECO source: no patch $(ECO1_PATCH)"; exit 1; }
+	$(call stamp,$@,$(ECO1_PATCH) $(DESIGN_JSON) scripts/eco_design.py \
+	    $(shell find $(ECO1_COPIED) -type f 2>/dev/null | sort),$(ECO1_COPIED))
+
+# A patch that does not apply exactly, hunk offsets aside, stops here.
+$(ECO1_DESIGN): $(ECO1_DIR)/source.md5
+	@echo "ECO source: $(ECO1_PATCH) on a copy of $(ECO1_COPIED)"
+	@rm -rf $(ECO1_SRC_DIR)
+	@mkdir -p $(ECO1_SRC_DIR)
+	@cp -a $(ECO1_COPIED) $(DESIGN_JSON) $(ECO1_SRC_DIR)/
+	@patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1_SRC_DIR) \
+	    < $(ECO1_PATCH) > $(ECO1_DIR)/patch.log 2>&1 \
+	    || { cat $(ECO1_DIR)/patch.log; echo "ECO source: $(ECO1_PATCH) does not apply"; \
+	         rm -rf $(ECO1_SRC_DIR); exit 1; }
+	@sed 's/^/ECO source: /' $(ECO1_DIR)/patch.log
+	@! find $(ECO1_SRC_DIR) -name '*.rej' | grep -q . \
+	    || { echo "ECO source: rejected hunks"; rm -rf $(ECO1_SRC_DIR); exit 1; }
+	@$(PYTHON_EXE) scripts/eco_design.py --design $(DESIGN_JSON) --copy $(ECO1_SRC_DIR) \
+	    --out $@.tmp
+	@mv -f $@.tmp $@
+
+eco1-source: $(ECO1_DESIGN)
+
+# ------------------------------------------------------------------
+# Synthesis of the copy
+# ------------------------------------------------------------------
+
+# The release's synthesis rule, script and constraints, run on the copy's
+# design description.  Its content stamp keeps the netlist while the
+# patched sources stay the same.
+ECO1_NETLIST := $(ECO1_SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(ECO1_SYNTH_DIR)/done.md5: $(ECO1_DESIGN) FORCE
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_DESIGN) SYNTH_DIR=$(ECO1_SYNTH_DIR)
+	$(call stamp,$@,$(ECO1_NETLIST),)
+
+eco1-synth: $(ECO1_SYNTH_DIR)/done.md5
+
+# ------------------------------------------------------------------
+# Cones to copy
+# ------------------------------------------------------------------
+
+# Both netlists are compared point by point, and the cones of the points
+# that changed are written against the release's layout before fill.
+ECO1_PATCH_FILE := $(ECO1_CONES_DIR)/patch.txt
+ECO1_START_DEF  := $(ECO_DIR)/$(DESIGN_NAME).def
+ECO1_LIBS       := $(call settings_value,SLOW_LIB_FILES)
+ECO1_MACROS     := $(call design_field,macros)
+ECO1_ABC        ?= yosys-abc
+
+$(ECO1_CONES_DIR)/inputs.md5: $(ECO1_SYNTH_DIR)/done.md5 $(SYNTH_NETLIST) $(ECO_DB) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) $(ECO1_NETLIST) $(ECO1_START_DEF) scripts/eco_cones.py,$(ECO1_LIBS) $(ECO1_MACROS))
+
+$(ECO1_PATCH_FILE): $(ECO1_CONES_DIR)/inputs.md5
+	@echo "ECO cones: $(SYNTH_NETLIST) against $(ECO1_NETLIST)"
+	@rm -f $@
+	@$(PYTHON_EXE) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO1_NETLIST) \
+	    --def $(ECO1_START_DEF) --lib $(ECO1_LIBS) --macro $(ECO1_MACROS) \
+	    --abc $(ECO1_ABC) --out $(ECO1_CONES_DIR) > $(ECO1_CONES_DIR)/cones.log 2>&1 \
+	    || { tail -20 $(ECO1_CONES_DIR)/cones.log; exit 1; }
+	@grep "^Cones:" $(ECO1_CONES_DIR)/cones.log
+
+eco1-cones: $(ECO1_PATCH_FILE)
+
+# ------------------------------------------------------------------
+# Layout ECO
+# ------------------------------------------------------------------
+
+ECO1_DB     := $(ECO1_LAYOUT_DIR)/$(DESIGN_NAME).odb
+ECO1_HOOKS  := tools/eco1_hooks.tcl
+ECO1_INPUTS := $(ECO_DB) $(ECO1_PATCH_FILE) $(STAGE_COMMON) flow/eco1.tcl flow/eco1_settings.tcl $(ECO1_HOOKS)
+
+$(ECO1_LAYOUT_DIR)/inputs.md5: $(ECO_DB) $(ECO1_PATCH_FILE) FORCE
+	$(call stamp,$@,$(ECO1_INPUTS),$(PNR_VERSION))
+
+$(ECO1_DB): $(ECO1_LAYOUT_DIR)/inputs.md5
+	@echo "ECO 1 on $(ECO_DB)"
+	@rm -f $@
+	@$(call run_layout_script,flow/eco1.tcl,$(ECO1_LAYOUT_DIR),$(ECO1_LAYOUT_DIR)/eco1.log, \
+	    INPUT_DB=$(ECO_DB) PATCH_FILE=$(ECO1_PATCH_FILE) ECO1_HOOKS=$(ECO1_HOOKS) $(MODES_ENV))
+	@grep -E "^(ECO1|Timing|Limits|Route):? " $(ECO1_LAYOUT_DIR)/eco1.log \
+	    | grep -vE "^ECO1: (added|removed|moved|rerouted) |clocked from|joins scan"
+
+eco1-layout: $(ECO1_DB)
+
+# ------------------------------------------------------------------
+# Finish, GDS and views
+# ------------------------------------------------------------------
+
+# The release's finish stage and GDS merge, on the ECO's layout
+ECO1_FINAL_DB := $(ECO1_FINAL_DIR)/$(DESIGN_NAME).odb
+ECO1_GDS      := $(ECO1_FINAL_DIR)/$(DESIGN_NAME).gds
+
+$(ECO1_FINAL_DIR)/inputs.md5: $(ECO1_DB) FORCE
+	$(call stamp,$@,$(ECO1_DB) $(STAGE_COMMON) flow/finish.tcl,$(PNR_VERSION))
+
+$(ECO1_FINAL_DB): $(ECO1_FINAL_DIR)/inputs.md5
+	@echo "ECO 1: finish"
+	@rm -f $@
+	@$(call run_layout,finish,$(ECO1_FINAL_DIR),INPUT_DB=$(ECO1_DB) $(MODES_ENV))
+	@grep -E "^(Timing|Cells|Limits|Route) |^Design area" $(ECO1_FINAL_DIR)/finish.log
+
+$(ECO1_GDS): $(ECO1_FINAL_DB) scripts/gds_merge.py flow/settings.tcl
+	@echo "ECO 1: GDS"
+	@$(PYTHON_EXE) scripts/gds_merge.py \
+	    --def $(ECO1_FINAL_DIR)/$(DESIGN_NAME).def --top $(DESIGN_NAME) \
+	    --technology $(call settings_value,KLAYOUT_TECH) \
+	    --lef $(call settings_value,TECH_LEF) $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
+	    --gds $(call settings_value,CELL_GDS) \
+	    --empty '$(call settings_value,EMPTY_CELLS)' \
+	    --out $@.tmp > $(ECO1_FINAL_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO1_FINAL_DIR)/gds.log; rm -f $@.tmp; exit 1; }
+	@mv -f $@.tmp $@
+	@tail -2 $(ECO1_FINAL_DIR)/gds.log
+
+# Each corner's timing view in a session of its own, from constraints
+# without the driving cell
+ECO1_VIEWS_SDC := $(ECO1_VIEWS_DIR)/$(DESIGN_NAME)_views.sdc
+ECO1_VIEWS     := $(ECO1_VIEWS_DIR)/$(DESIGN_NAME).lef $(ECO1_VIEWS_DIR)/$(DESIGN_NAME)_ss.lib \
+                  $(ECO1_VIEWS_DIR)/$(DESIGN_NAME)_ff.lib
+
+$(ECO1_VIEWS_SDC): $(SDC_FUNC)
+	@mkdir -p $(ECO1_VIEWS_DIR)
+	@grep -v '^set_driving_cell' $< > $@
+
+$(ECO1_VIEWS_DIR)/$(DESIGN_NAME).lef $(ECO1_VIEWS_DIR)/$(DESIGN_NAME)_ss.lib &: $(ECO1_FINAL_DB) $(ECO1_VIEWS_SDC) flow/views.tcl
+	@echo "ECO 1: views at SS, with the abstract"
+	@$(call run_layout,view_slow,$(ECO1_VIEWS_DIR),INPUT_DB=$(ECO1_FINAL_DB) SDC_FILE=$(ECO1_VIEWS_SDC))
+
+$(ECO1_VIEWS_DIR)/$(DESIGN_NAME)_ff.lib: $(ECO1_FINAL_DB) $(ECO1_VIEWS_SDC) flow/views.tcl
+	@echo "ECO 1: views at FF"
+	@$(call run_layout,view_fast,$(ECO1_VIEWS_DIR),INPUT_DB=$(ECO1_FINAL_DB) SDC_FILE=$(ECO1_VIEWS_SDC))
+
+eco1-finish: $(ECO1_FINAL_DB)
+eco1-gds: $(ECO1_GDS)
+eco1-views: $(ECO1_VIEWS)
+
+# ------------------------------------------------------------------
+# Picture of the added cells
+# ------------------------------------------------------------------
+
+ECO1_PICTURE := $(ECO1_DIR)/eco1_cells.png
+
+$(ECO1_PICTURE): $(ECO1_FINAL_DB) scripts/eco_picture.tcl
+	@echo "ECO 1: picture of the added cells"
+	@env QT_QPA_PLATFORM=offscreen SETTINGS=flow/settings.tcl \
+	    DEF=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).def CELLS=$(ECO1_LAYOUT_DIR)/added_cells.txt \
+	    IMAGE=$@ WIDTH=$(PICTURE_WIDTH) \
+	    openroad -threads 2 -exit -no_splash -no_init scripts/eco_picture.tcl \
+	    > $(ECO1_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(ECO1_DIR)/picture.log; exit 1; }
+
+eco1-picture: $(ECO1_PICTURE)
+
+# ------------------------------------------------------------------
+# ECO in one
+# ------------------------------------------------------------------
+
+eco1: $(ECO1_GDS) $(ECO1_VIEWS) $(ECO1_PICTURE)
+	@cp $(SDC_FUNC) $(SDC_SHIFT) $(ECO1_VIEWS_DIR)/
+	@ls $(ECO1_VIEWS) $(ECO1_FINAL_DIR)/$(DESIGN_NAME).v $(ECO1_FINAL_DIR)/$(DESIGN_NAME).spef \
+	    $(ECO1_GDS) $(ECO1_PICTURE)
+
+# ------------------------------------------------------------------
+# Scan flush
+# ------------------------------------------------------------------
+
+# The release's flush, on the ECO's netlist with the chains as the ECO
+# stitched them
+eco1-scan-flush: $(ECO1_FINAL_DB)
+	@$(MAKE) --no-print-directory scan-flush NETLIST=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).v \
+	    SCAN_CHAIN_FILE=$(ECO1_LAYOUT_DIR)/scan_chains.txt SCAN_FLUSH_DIR=$(ECO1_DIR)/scan_flush
+
+# ------------------------------------------------------------------
+# Model study and long exact runs
+# ------------------------------------------------------------------
+
+# Outside CI: the study takes about 25 minutes on six cores.
+STUDY_DIR   ?= $(BUILD)/model_study
+STUDY_JOBS  ?= 6
+STUDY_FILES := tb/stcd_tb_pkg.sv eco/study/stcd_study_pkg.sv eco/study/stcd_study_tb.sv
+
+.PHONY: model-study exact-long exact-release10
+
+model-study: $(ECO1_DESIGN)
+	@mkdir -p $(STUDY_DIR)
+	@echo "Model study: release 1.0 and 1.1 models"
+	@$(call build_program,$(STUDY_DIR)/release10,stcd_study_tb,model/stcd_model_pkg.sv $(STUDY_FILES))
+	@$(call build_program,$(STUDY_DIR)/release11,stcd_study_tb,$(ECO1_SRC_DIR)/model/stcd_model_pkg.sv $(STUDY_FILES))
+	@$(PYTHON_EXE) scripts/model_study.py --release10 $(STUDY_DIR)/release10/Vstcd_study_tb \
+	    --release11 $(STUDY_DIR)/release11/Vstcd_study_tb --jobs $(STUDY_JOBS) --out $(STUDY_DIR)
+
+# The exact run of the patched testbench at 256 sets of step sizes 6 and
+# 7 (4,096 frames), on release 1.1, and its own run on release 1.0's RTL
+# and model, which must fail the exact check.
+EXACT_DIR     ?= $(BUILD)/exact
+EXACT_LONG    := +test=exact +sets=256 +step_high=7 +period_ns=1.176
+ECO1_SIM_LIST  = $(addprefix $(ECO1_SRC_DIR)/,$(shell grep -v '^//' $(ECO1_SRC_DIR)/tb/sim.f))
+RELEASE10_SIM  = $(patsubst $(ECO1_SRC_DIR)/rtl/%,rtl/%,$(patsubst $(ECO1_SRC_DIR)/model/%,model/%,$(ECO1_SIM_LIST)))
+
+# $(call exact_run,NAME,FILES,PLUSARGS)
+define exact_run
+mkdir -p $(EXACT_DIR); \
+$(call build_program,$(EXACT_DIR)/$(1),stcd_tb,$(2)); \
+$(EXACT_DIR)/$(1)/Vstcd_tb +verilator+seed+1 $(3) > $(EXACT_DIR)/$(1).run.log 2>&1; \
+grep -E "exact:|not decoded|BENCH" $(EXACT_DIR)/$(1).run.log | head -12
+endef
+
+exact-long: $(ECO1_DESIGN)
+	@echo "Exact run, long form, release 1.1"
+	@$(call exact_run,long11,$(ECO1_SIM_LIST),$(EXACT_LONG)); \
+	    if grep -q "^BENCH PASS" $(EXACT_DIR)/long11.run.log \
+	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/long11.run.log; then \
+	        echo "Exact run: PASS on release 1.1"; \
+	    else echo "Exact run: FAIL on release 1.1"; exit 1; fi
+
+exact-release10: $(ECO1_DESIGN)
+	@echo "Exact run on release 1.0's RTL and model, which must fail"
+	@$(call exact_run,release10,$(RELEASE10_SIM),+test=exact +period_ns=1.176); \
+	    if grep -q "high-SNR frame not decoded as sent" $(EXACT_DIR)/release10.run.log \
+	        && ! grep -q "^BENCH PASS" $(EXACT_DIR)/release10.run.log; then \
+	        echo "Exact run: release 1.0 fails the exact check, as it must"; \
+	    else echo "Exact run: release 1.0 passed the exact check"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Own checks on the ECO's layout
+# ------------------------------------------------------------------
+
+# The release's checks, each pointed at the ECO's databases: floorplan,
+# scan chains and Vt mix on its placement, loops and clocks on its final
+# layout, the flush of every chain on its netlist, and the four-state
+# reset run on its patched RTL.
+ECO1_CHECKS_DIR := $(ECO1_DIR)/checks
+ECO1_FINAL_ENV  := LEF_FILES="$(FINAL_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+                   DESIGN=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).def SPEF=$(ECO1_FINAL_DIR)/$(DESIGN_NAME).spef \
+                   TOP=$(DESIGN_NAME) SDC=$(SDC_FUNC)
+ECO1_CHECK_ENV  := SETTINGS=flow/settings.tcl PIN_ORDER=flow/pin_order.txt \
+                   FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN_NAME).def \
+                   PLACE_DEF=$(ECO1_LAYOUT_DIR)/$(DESIGN_NAME).def
+
+.PHONY: eco1-check-floorplan eco1-check-loops eco1-check-vt eco1-check-clocks eco1-reset-xcheck \
+        eco1-own-checks
+
+eco1-check-floorplan: $(ECO1_DB)
+	@mkdir -p $(ECO1_CHECKS_DIR)
+	@$(call run_check,scripts/check_floorplan.tcl,$(ECO1_CHECKS_DIR)/check_floorplan.log,$(ECO1_CHECK_ENV))
+
+eco1-check-loops: $(ECO1_FINAL_DB)
+	@mkdir -p $(ECO1_CHECKS_DIR)
+	@$(call run_check,scripts/loop_slack.tcl,$(ECO1_CHECKS_DIR)/loop_slack.log,$(ECO1_FINAL_ENV) \
+	    STATE_REGISTERS='$(STATE_REGISTERS)' LOOP_FROM='$(LOOP_FROM)')
+
+eco1-check-vt: $(ECO1_FINAL_DB)
+	@mkdir -p $(ECO1_CHECKS_DIR)
+	@$(call run_check,scripts/vt_mix.tcl,$(ECO1_CHECKS_DIR)/vt_mix.log,$(ECO1_FINAL_ENV))
+
+eco1-check-clocks: $(ECO1_FINAL_DB)
+	@mkdir -p $(ECO1_CHECKS_DIR)
+	@$(call run_check,scripts/clock_report.tcl,$(ECO1_CHECKS_DIR)/clock_report.log,$(ECO1_FINAL_ENV))
+
+eco1-reset-xcheck: $(ECO1_DESIGN)
+	@$(MAKE) --no-print-directory reset-xcheck DESIGN_JSON=$(ECO1_DESIGN) \
+	    RESET_XCHECK_DIR=$(ECO1_DIR)/reset_xcheck
+
+eco1-own-checks: eco1-check-floorplan eco1-check-loops eco1-check-vt eco1-check-clocks
+	@$(MAKE) --no-print-directory eco1-scan-flush
+	@$(MAKE) --no-print-directory eco1-reset-xcheck
+
+# ------------------------------------------------------------------
+# Sign-off of ECO 1
+# ------------------------------------------------------------------
+
+ECO1_SIGNOFF_CONFIG := signoff/stcd_eco1.toml
+
+.PHONY: eco1-test eco1-except eco1-signoff
+
+# The landing test of the patched copy: its design description and
+# testbench
+eco1-test: $(ECO1_DESIGN)
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/eco1-test
+
+# The frozen check's exceptions are committed in the configuration, and
+# must be the ones that the ECO wrote.
+eco1-except: $(ECO1_DB)
+	@$(PYTHON_EXE) scripts/eco_except.py --config $(ECO1_SIGNOFF_CONFIG) \
+	    --written $(ECO1_LAYOUT_DIR)/frozen_except.toml
+
+# Release 1.0 from a clean checkout, the ECO on it, the sign-off command
+# on the ECO's configuration, then the own checks on the ECO's layout,
+# whatever the command's verdict
+eco1-signoff: gds views eco1
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco1; status=$$?; \
+	    $(MAKE) --no-print-directory eco1-except || status=1; \
+	    $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
+
+# ------------------------------------------------------------------
+# Update of the patched RTL against the model
+# ------------------------------------------------------------------
+
+# Every input of the LMS update at 16 and 8 states, and the same run on
+# an update whose shift is left as the floor, which must fail.
+LMS_CHECK_DIR  := $(ECO1_DIR)/lms_check
+LMS_CHECK_TB   := eco/stcd_lms_check_tb.sv
+LMS_CHECK_BAD  := tests/cases/lms_check_bad/floor_shift.sed
+LMS_CHECK_RTL   = $(ECO1_SRC_DIR)/rtl/stcd_pkg.sv $(ECO1_SRC_DIR)/model/stcd_model_pkg.sv
+
+.PHONY: lms-check lms-check-bad
+
+lms-check: $(ECO1_DESIGN)
+	@mkdir -p $(LMS_CHECK_DIR)
+	@for states in 16 8; do \
+	    $(call sim_check,stcd_lms_check_tb,$(LMS_CHECK_RTL) $(ECO1_SRC_DIR)/rtl/stcd_lms.sv $(LMS_CHECK_TB),$(LMS_CHECK_DIR)/states$$states.log,-G STATES=$$states); \
+	    status=$$?; grep "^LMS check:" $(LMS_CHECK_DIR)/states$$states.log; \
+	    [ $$status -eq 0 ] && grep -q "^LMS CHECK PASS" $(LMS_CHECK_DIR)/states$$states.log \
+	        || { echo "LMS check: FAIL at $$states states"; exit 1; }; \
+	done
+
+lms-check-bad: $(ECO1_DESIGN)
+	@mkdir -p $(LMS_CHECK_DIR)/bad
+	@sed -f $(LMS_CHECK_BAD) $(ECO1_SRC_DIR)/rtl/stcd_lms.sv > $(LMS_CHECK_DIR)/bad/stcd_lms.sv
+	@! cmp -s $(ECO1_SRC_DIR)/rtl/stcd_lms.sv $(LMS_CHECK_DIR)/bad/stcd_lms.sv \
+	    || { echo "LMS check: $(LMS_CHECK_BAD) changed nothing"; exit 1; }
+	@$(call sim_check,stcd_lms_check_tb,$(LMS_CHECK_RTL) $(LMS_CHECK_DIR)/bad/stcd_lms.sv $(LMS_CHECK_TB),$(LMS_CHECK_DIR)/bad/sim.log,); \
+	    if [ $$? -ne 0 ] && grep -q "^LMS CHECK FAIL" $(LMS_CHECK_DIR)/bad/sim.log; then \
+	        echo "LMS check: the floor shift was found"; \
+	    else echo "LMS check: the floor shift was missed"; exit 1; fi
