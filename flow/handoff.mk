@@ -7,8 +7,31 @@
 # collect a layout that is already built without remaking it, give make
 # -o with the full path of the final database (build/final/stcd.odb).
 
-HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_BAD_DIR ?= $(BUILD)/handoff-bad
+# RELEASE=1.1 collects the layout of ECO 1 (flow/eco1.mk) in place of
+# release 1.0's, into a folder of its own.
+RELEASE ?= 1.0
+
+ifeq ($(RELEASE),1.0)
+HANDOFF_DIR            ?= $(BUILD)/handoff
+HANDOFF_FINAL_DB       := $(FINAL_DB)
+HANDOFF_FINAL_DIR      := $(FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(GDS)
+HANDOFF_VIEWS_DIR      := $(VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+else ifeq ($(RELEASE),1.1)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.1
+HANDOFF_FINAL_DB       := $(ECO1_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(ECO1_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(ECO1_GDS)
+HANDOFF_VIEWS_DIR      := $(ECO1_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(ECO1_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/eco1/report.json
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+
+HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 900
 
@@ -17,7 +40,6 @@ HANDOFF_TIMEOUT ?= 900
 # one differ by up to 4.3 ps on one cell arc (AO32x1, B1 to Y, R06).
 HANDOFF_SLACK_TOLERANCE ?= 5
 
-HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
 HANDOFF_FIGURES        ?= runs/signoff.csv
 
 # The kit's clock gates give their rising CLK to GCLK arc a condition on
@@ -77,35 +99,35 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LI
 # is merely touched would make them again from a layout that sign-off
 # has judged already.  Here they are made only when missing or older
 # than the final layout.
-handoff_stale = $(shell for file in $(1); do [ $$file -nt $(FINAL_DB) ] || echo $$file; done)
-HANDOFF_REMAKE := $(call handoff_stale,$(GDS) $(VIEWS))
+handoff_stale = $(shell for file in $(1); do [ $$file -nt $(HANDOFF_FINAL_DB) ] || echo $$file; done)
+HANDOFF_REMAKE := $(call handoff_stale,$(HANDOFF_GDS_SOURCE) $(HANDOFF_VIEWS_SOURCE))
 
 # $(call handoff_copy,SOURCE,LAYOUT VIEW): a copy is replaced only when
 # its content differs, so that the checks on it run again only then.
 define handoff_copy
 @test -s $(1) || { echo "Hand-off: no $(1)"; exit 1; }
-$(if $(2),@test $(1) -nt $(FINAL_DB) || { echo "Hand-off: $(1) is older than $(FINAL_DB) (make gds views)"; exit 1; })
+$(if $(2),@test $(1) -nt $(HANDOFF_FINAL_DB) || { echo "Hand-off: $(1) is older than $(HANDOFF_FINAL_DB) (make gds views)"; exit 1; })
 @mkdir -p $(@D)
 @cmp -s $(1) $@ || cp $(1) $@
 endef
 
-$(HANDOFF_GDS): $(FINAL_DB) $(filter $(GDS),$(HANDOFF_REMAKE)) FORCE
-	$(call handoff_copy,$(GDS),view)
+$(HANDOFF_GDS): $(HANDOFF_FINAL_DB) $(filter $(HANDOFF_GDS_SOURCE),$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(HANDOFF_GDS_SOURCE),view)
 
-$(HANDOFF_LEF): $(FINAL_DB) $(filter %.lef,$(HANDOFF_REMAKE)) FORCE
-	$(call handoff_copy,$(VIEWS_DIR)/$(DESIGN_NAME).lef,view)
+$(HANDOFF_LEF): $(HANDOFF_FINAL_DB) $(filter %.lef,$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(HANDOFF_VIEWS_DIR)/$(DESIGN_NAME).lef,view)
 
-$(HANDOFF_SS_LIB): $(FINAL_DB) $(filter %_ss.lib,$(HANDOFF_REMAKE)) FORCE
-	$(call handoff_copy,$(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib,view)
+$(HANDOFF_SS_LIB): $(HANDOFF_FINAL_DB) $(filter %_ss.lib,$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(HANDOFF_VIEWS_DIR)/$(DESIGN_NAME)_ss.lib,view)
 
-$(HANDOFF_FF_LIB): $(FINAL_DB) $(filter %_ff.lib,$(HANDOFF_REMAKE)) FORCE
-	$(call handoff_copy,$(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib,view)
+$(HANDOFF_FF_LIB): $(HANDOFF_FINAL_DB) $(filter %_ff.lib,$(HANDOFF_REMAKE)) FORCE
+	$(call handoff_copy,$(HANDOFF_VIEWS_DIR)/$(DESIGN_NAME)_ff.lib,view)
 
-$(HANDOFF_NETLIST): $(FINAL_DB) FORCE
-	$(call handoff_copy,$(FINAL_DIR)/$(DESIGN_NAME).v)
+$(HANDOFF_NETLIST): $(HANDOFF_FINAL_DB) FORCE
+	$(call handoff_copy,$(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).v)
 
-$(HANDOFF_SPEF): $(FINAL_DB) FORCE
-	$(call handoff_copy,$(FINAL_DIR)/$(DESIGN_NAME).spef)
+$(HANDOFF_SPEF): $(HANDOFF_FINAL_DB) FORCE
+	$(call handoff_copy,$(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).spef)
 
 $(HANDOFF_PINS): flow/pin_order.txt
 	$(call handoff_copy,$<)
@@ -163,12 +185,12 @@ $(HANDOFF_TOLERANCE_FILE): FORCE
 # of that mode and corner
 $(HANDOFF_CHECKS): $(HANDOFF_DIR)/logs/check_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc \
         $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sta.tcl $(HANDOFF_TOLERANCE_FILE) $(HANDOFF_LIB_STAMP) \
-        $(FINAL_DIR)/final_setup_%_slow.rpt $(FINAL_DIR)/final_hold_%_fast.rpt
+        $(HANDOFF_FINAL_DIR)/final_setup_%_slow.rpt $(HANDOFF_FINAL_DIR)/final_hold_%_fast.rpt
 	@echo "Hand-off SDC check: $*"
 	@rm -f $@ $(HANDOFF_MANIFEST)
-	@$(call run_handoff_sta,$*,$<,setup,SS,$(HANDOFF_SLOW_LIBS),$(FINAL_DIR)/final_setup_$*_slow.rpt,$(@D)/sta_$*_setup.log); \
+	@$(call run_handoff_sta,$*,$<,setup,SS,$(HANDOFF_SLOW_LIBS),$(HANDOFF_FINAL_DIR)/final_setup_$*_slow.rpt,$(@D)/sta_$*_setup.log); \
 	    exit $$status
-	@$(call run_handoff_sta,$*,$<,hold,FF,$(HANDOFF_FAST_LIBS),$(FINAL_DIR)/final_hold_$*_fast.rpt,$(@D)/sta_$*_hold.log); \
+	@$(call run_handoff_sta,$*,$<,hold,FF,$(HANDOFF_FAST_LIBS),$(HANDOFF_FINAL_DIR)/final_hold_$*_fast.rpt,$(@D)/sta_$*_hold.log); \
 	    exit $$status
 	@grep -h "^handoff_sta: PASS" $(@D)/sta_$*_setup.log $(@D)/sta_$*_hold.log > $@
 
@@ -179,7 +201,7 @@ $(HANDOFF_CHECKS): $(HANDOFF_DIR)/logs/check_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py FORCE
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --design $(DESIGN_NAME) \
 	    --report $(HANDOFF_SIGNOFF_REPORT) --figures $(HANDOFF_FIGURES) \
-	    --layout-def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	    --layout-def $(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).def \
 	    --spef $(HANDOFF_SPEF) --spef-corner $(SPEF_CORNER) --extraction-rules $(EXTRACTION_RULES) \
 	    --sdc $(HANDOFF_SDC) --checks $(HANDOFF_CHECKS) --out $@
 
@@ -204,7 +226,7 @@ handoff-check-bad: $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_NETLIST) $(H
 	    sed -f $$edit $< > $$bad; \
 	    if cmp -s $< $$bad; then echo "Hand-off SDC check: $$edit changed nothing"; exit 1; fi; \
 	    echo "Hand-off SDC check: $$edit must fail"; \
-	    $(call run_handoff_sta,func,$$bad,setup,SS,$(HANDOFF_SLOW_LIBS),$(FINAL_DIR)/final_setup_func_slow.rpt,$$bad.log); \
+	    $(call run_handoff_sta,func,$$bad,setup,SS,$(HANDOFF_SLOW_LIBS),$(HANDOFF_FINAL_DIR)/final_setup_func_slow.rpt,$$bad.log); \
 	    if [ $$status -ne 0 ] && grep -q "^handoff_sta: FAIL" $$bad.log; then \
 	        echo "Hand-off SDC check: the fault was found"; \
 	    else \
