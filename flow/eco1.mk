@@ -299,6 +299,7 @@ eco1-reset-xcheck: $(ECO1_DESIGN)
 eco1-own-checks: eco1-check-floorplan eco1-check-loops eco1-check-vt eco1-check-clocks
 	@$(MAKE) --no-print-directory eco1-scan-flush
 	@$(MAKE) --no-print-directory eco1-reset-xcheck
+	@$(MAKE) --no-print-directory lms-check
 
 # ------------------------------------------------------------------
 # Sign-off of ECO 1

@@ -938,7 +938,8 @@ foreach inst [$block getInsts] {
     lassign [dict get $start_cells $name] master x y orient
     if {$master ne [[$inst getMaster] getName]} {
         incr resized
-    } elseif {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    }
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
         lappend moved $name
     }
 }
