@@ -145,3 +145,65 @@ testbench runs (``+test=NAME``) listed in the README.
        same half. Samples after N, or after a core reset, are dropped until a
        marker.
      - ``frames`` (early markers, samples after N)
+
+2 Release 1.1
+=============
+
+The change of release 1.1 (specification, section 11) was given with the
+requirements and the specification to a reviewer outside it, who worked
+cases through the RTL, the model and the text and reported the faults
+below. A first candidate (a least-squares seed delay, a 5-bit stored
+residual and a tracker limit of 64) had been reviewed the same way before
+the model study dropped it. Its findings lay in text that was replaced,
+except DR-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-16
+     - The estimate of a frame was said to take about 80 cycles. Measured
+       from its start to its seeds it takes 92 with every read granted, so
+       at N = 128 the margin before the next frame is smaller than the text
+       implied.
+     - low
+     - The text gives about 90 cycles, within the shortest frame.
+     - ``saturated`` (N = 128 back to back, one step per cycle)
+   * - DR-17
+     - eS = -1, a = 16, mu = 5: the product -16 shifted as the requirements'
+       "every shift truncates" was read in release 1.0 gives -1, and the
+       shift of the size gives 0. The specification called both a
+       truncation without saying that the reading changed.
+     - medium
+     - Section 11 states the change of reading. No shift rounds. With the
+       arithmetic shift and the limited levels, 1,000 of 140,000 noiseless
+       frames lose bits (R10). The reading stays open for the customer.
+     - ``make lms-check``, ``exact``, R10
+   * - DR-18
+     - The stability argument used the bound of a seven-step loop,
+       2 sin(pi / 26), for a loop whose delay is six steps, and counted the
+       A level alone. With both levels at 32 the loop gain at mu = 6 was 0.5.
+     - medium
+     - Section 3.4 gives x(k) = x(k-1) - g x(k-6), the bound 0.28 and the
+       joint gains 0.5 (release 1.0) and at most 0.25 (release 1.1).
+     - R10
+   * - DR-19
+     - The study record cited by the specification still described the
+       first candidate, with placeholders for its table and commit.
+     - medium
+     - R10 was rewritten for the change, with its table, step sizes 4 to 10
+       and noise.
+     - R10
+   * - DR-20
+     - No testbench run reaches step sizes 0, 4 or 11 to 15, so the
+       update's saturation at mu = 0 to 2 is never seen at the ports.
+     - medium
+     - A check of the update against the model over every stored residual,
+       decision, delay and step size at 16 and 8 states.
+     - ``make lms-check`` (268 million values at 16 states), and
+       ``make lms-check-bad``

@@ -149,8 +149,10 @@ frame.
 -----------
 
 The formats of the recursion are listed in the following table. ``>>>`` is an
-arithmetic right shift, which truncates towards minus infinity. ``sat8`` and
-``sat10`` clamp to the signed range of 8 and 10 bits.
+arithmetic right shift, which truncates towards minus infinity. ``x >>0 mu``
+shifts the size of ``x`` and keeps its sign, ``sign(x) (|x| >> mu)``, which
+truncates towards zero. ``sat8`` and ``sat10`` clamp to the signed range of 8
+and 10 bits, and ``lim16`` clamps to -16 .. 16.
 
 =====================  ============================================
 Quantity               Format
@@ -245,18 +247,32 @@ The update ``U(q, t-1)`` is formed from state ``q``'s stored residual of step
 
 .. code-block:: text
 
-   a   = A for bits (q[SW-1], q[SW-2], xi)
-   b   = B for the B bits of the transition into q (section 2.1, with eta),
-         at tau(t-1)
-   U   = ( sat10((eS_I a) >>> mu), sat10((eS_Q a) >>> mu),
-           sat10((eS_I b) >>> mu), sat10((eS_Q b) >>> mu) )
+   a   = lim16(A for bits (q[SW-1], q[SW-2], xi))
+   b   = lim16(B for the B bits of the transition into q (section 2.1,
+         with eta), at tau(t-1))
+   U   = ( sat10((eS_I a) >>0 mu), sat10((eS_Q a) >>0 mu),
+           sat10((eS_I b) >>0 mu), sat10((eS_Q b) >>0 mu) )
 
 ``mu`` is the frame's step size. ``tau(-1)`` is the seed delay.
 
-Because every shift truncates, each update is biased by half an LSB towards
-minus infinity. A gain therefore settles about ``2^mu / 6`` below its true
-value, which is harmless for ``mu`` up to 7 and gives burst errors on long
-frames from ``mu = 8``. The reset value of the step size is 6.
+The update's levels are limited to 16 in size, and the size of its product is
+shifted. Both keep the LMS loop of a survivor stable and unbiased:
+
+- The gains of a branch metric are four steps old and hold the updates of
+  residuals up to six steps back, so a gain error follows
+  ``x(k) = x(k-1) - g x(k-6)``, which rings without decay from
+  ``g = 2 sin(pi / 22) = 0.28``. With A and B levels of 32 together, as in
+  the pilot at delays -1 to 1, the loop gain at ``mu = 6`` was
+  ``(32 * 32 + 32 * 32) / 2^12 = 0.5``. With levels of 16 it is at most
+  0.25.
+- A shift of the signed product biases every update by half an LSB towards
+  minus infinity, and a gain then settles below its true value by an amount
+  that doubles with each step of ``mu``. The shift of the size has no bias,
+  and an update is zero only while ``|eS a| < 2^mu``.
+
+The reset value of the step size is 6. Step sizes 6 to 9 decode every
+noiseless frame of the model study (run record R10), while at 4 the loop is
+unstable and at 5 it rings.
 
 3.5 Best state and delay tracker
 --------------------------------
@@ -354,7 +370,7 @@ other half still holds a frame that is not yet processed.
 
 With four lanes at 80 Mb/s a lane brings a frame every 5.3125 N cycles and the
 four frames take 4 N steps, so the block is idle a quarter of the time. The
-estimate of a frame takes 8 word reads and about 80 cycles, well within the
+estimate of a frame takes 8 word reads and about 90 cycles, well within the
 shortest frame of 128 steps, so frames follow each other with no gap.
 
 5 Survivor memory
@@ -499,3 +515,34 @@ from 7,975 um2 of synthesized cells and 7,022 um2 of RAMs at 53%. A later
 RTL change needs a reason from a report, a review or a failing test. The one
 change since sets the reset value of the step size to 6, because the
 reference model's runs showed bit errors on frames of 1,024 samples at 8.
+Release 1.1 changes the LMS update by an ECO on release 1.0's routed layout
+(section 11).
+
+11 Release 1.1
+==============
+
+Release 1.1 is an ECO on the routed layout of release 1.0. It changes only the
+LMS update of section 3.4, which took the noiseless frames with any wrong bit
+from 43 of 140,000 to none in the model study (run record R10). Ports,
+registers, readback, the pilot estimate and the pin order are unchanged.
+
+The requirements ask that every shift truncates. The update's shift of
+the product's size truncates towards zero, where the arithmetic shift of
+release 1.0 truncated towards minus infinity, and no shift rounds. With the
+limited levels and the arithmetic shift, 1,000 of 140,000 noiseless frames
+lost bits at step size 7 (run record R10).
+
+The following table lists what release 1.0 did differently.
+
+=====================  ============================  ============================
+Part of the update     Release 1.0                   Release 1.1
+=====================  ============================  ============================
+levels ``a``, ``b``    A and B values as they are    limited to 16 in size
+shift of the product   ``>>> mu``                    ``>>0 mu``
+B levels               from ``tau(t-1)`` in the      registered a cycle ahead,
+                       update's own cycle            for each pattern of B bits
+=====================  ============================  ============================
+
+In release 1.0 about 0.03% of noiseless frames at step sizes 6 and 7 lost
+bits, at 6 from the ringing loop and at 7 from the bias, and at step size 8
+one frame in nine did.

@@ -9,7 +9,9 @@ STCD verification
 1 Testbench
 ===========
 
-The top-level testbench (``tb/``) is written from the specification. It has
+The top-level testbench is written from the specification. Release 1.1's
+testbench is the copy of ``tb/`` that the ECO patch (``eco/stcd_eco1.patch``)
+changes, and ``tb/`` itself stays as release 1.0's. The testbench has
 its own transmitter and channel model for four channels, drives the sample
 bus, the bit bus and the register ring, and compares every output word and
 every ring readback with the reference model (``model/stcd_model_pkg.sv``),
@@ -19,7 +21,13 @@ the reset ends, handshake outputs change only just after their clock edge,
 a waiting bit word holds), the rule for ``smp_ready``, the round-robin order
 of frames that become ready together, and the absence of stray ring bytes.
 
-The twelve runs are listed below. Together they take about 18 s in the
+Every frame sent with no noise, as tagged, with distinct pilot tables, KA and
+KB from the tables' normalisation and a step size of 6 to 9 must decode
+exactly as sent. The testbench also computes each frame's seed delay from the
+received samples by the rule of section 3.7 of the specification, with its
+own code, and the model's seed delay must equal it.
+
+The twelve runs are listed below. Together they take about 36 s in the
 sign-off's build. They also pass in the simulator in four states, which
 exits with status 1 when a run fails. Transfers at the first two edges of
 the power-up reset are not judged, because the reset has not yet acted
@@ -30,7 +38,8 @@ Run                               Content
 ================================  ===========================================================
 ``workload``                      saturated four-channel workload, N = 1,024, P = 64, prints
                                   ``steps_per_cycle`` and ``capacity_mbps``; activity for power
-``saturated +n=128``, ``+n=256``  the same at short frames, figures checked in the bench
+``saturated``                     the same at N = 128, then at N = 256, figures checked in
+                                  the bench
 ``paced``                         every lane at 80 Mb/s, N = 128, smp_ready never falls
 ``snr``                           noiseless and noisy channels, delay drift
 ``config``                        STEP, N, P, bank, pilot and KA/KB writes and COMMIT at random
@@ -41,16 +50,22 @@ Run                               Content
                                   a packet that begins as the reset ends, access right after
 ``core_reset``                    long and 10 ns core resets after an odd number of requests,
                                   accesses during and right after, reset with words in the
-                                  FIFO, a test-mode reset step
+                                  FIFO, a test-mode reset step, resets 5 to 110 cycles into
+                                  a pilot estimate
 ``backpressure``                  bit_ready low across frame ends at several FIFO levels
 ``pilot``                         P = 960, N = 128 with P = 64, P = 448
 ``frames``                        early markers, samples after N, lanes ready out of order,
                                   COMMIT while frames are buffered, COMMIT one core cycle
-                                  before, in and after a marker beat on every lane
+                                  before, in and after a marker beat on every lane, COMMIT 0
+                                  to 130 cycles into a pilot estimate
+``exact``                         240 noiseless frames on four saturated lanes, new gains and
+                                  delay for every frame, 15 sets covering every N and step
+                                  sizes 6 to 9, new pilot tables in the free bank
 ================================  ===========================================================
 
 The COMMIT cases at the end of ``frames`` also run alone as
-``+test=commit_marker``. The ring clock is locked to 17 core periods for
+``+test=commit_marker``, and the cases in a pilot estimate as
+``+test=estimate``. The ring clock is locked to 17 core periods for
 them, and they are repeated with its rising edge at 0.05, 0.5 and 0.95 of a
 core period after a core edge. The old and new sets differ in N, P, the step
 size, the pilot bank and KA and KB (N = 128 and 192). Every frame is compared
@@ -64,11 +79,32 @@ takes the same ring path and shows a frame's bank from the cycle after its
 marker beat. At all three phases the access acts 21 core edges after the
 ring edge that takes its last byte.
 
+The exact check was run on both releases with the same frames (run record
+R10). The following table gives the frames that decoded with any wrong bit.
+The long form of ``exact`` (``make exact-long``) has 256 sets at step sizes 6
+and 7 only, 4,096 frames, and runs outside the sign-off because it takes
+about 100 s.
+
+====================================  ===========================  ===========================
+Run                                   Release 1.0                  Release 1.1
+====================================  ===========================  ===========================
+``exact``, 240 frames, mu 6 to 9      30 wrong, first at frame 49  none
+``exact`` long, 4,096 frames, mu 6-7  2 wrong, first at frame 741  none
+====================================  ===========================  ===========================
+
+Release 1.0's own testbench in ``tb/`` keeps its weaker bound: a noiseless
+frame at step size 6 or 7 may differ from the transmitted bits in up to 40%
+of them, and one such frame in 20 may differ at all.
+
 2 Coverage and mutants
 ======================
 
 The sign-off command's coverage check reached 99.8% of the RTL's lines and
 99.7% of its branches over the twelve runs (run R06).
+
+On release 1.1's patched RTL and testbench the coverage check passed in
+R11, with one branch of the ring station (``if (accept)``) not reached. The
+mutant check of release 1.1 had not ended when R11 was stopped.
 
 The mutant check caught 29 of 30 mutants over all modules and 17 of 20 in
 control logic (run R06). Of the seven survivors of the first
@@ -95,7 +131,9 @@ trace job channel always loaded              the channel changes only when a new
 
 The checks below are the project's own, for targets that the sign-off
 command does not measure. Each was seen to fail on the bad input kept under
-``tests/cases/``.
+``tests/cases/``, or on release 1.0 where the table says so. On release
+1.1, ``make eco1-signoff`` runs the floorplan, loop, Vt, clock, scan flush
+and reset checks on the ECO's layout and patched RTL.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -112,6 +150,13 @@ Check                           Content                                         
 ``reset-xcheck``                four-state run from power-up, no handshake output   ``make ci-flow``,
                                 unknown after the reset                             ``make signoff``
 ``equivalence``                 placed netlist proved equal to the RTL from reset   ``make ci-flow``
+``lms-check``                   release 1.1's LMS update against the model for      ``make eco1-signoff``,
+                                every stored residual, decision, delay and step     ``make lms-check-bad``
+                                size, at 16 and 8 states
+``eco1-except``                 the frozen exceptions of the ECO's configuration    ``make eco1-signoff``
+                                equal those that the ECO wrote
+``exact-release10``             the exact run on release 1.0's RTL and model must   ``make exact-release10``
+                                fail the exact check
 ``handoff``                     plain SDC of each mode read into a plain timing     ``make handoff``,
                                 session with no warning, worst setup (SS) and hold  ``make handoff-check-bad``
                                 (FF) within 5 ps of the final layout's report
@@ -124,14 +169,19 @@ endpoint again without them (run record R07).
 4 Known weaknesses
 ==================
 
-- The specified algorithm does not decode every frame exactly at high SNR.
-  Truncated LMS updates bias the gains down, which costs bits on long frames
-  from ``mu = 8``, and at ``mu`` of 6 and 7 about 0.3 to 0.7% of noiseless
-  frames still lose a few bits right after the pilot. The seed delay is an
-  unnormalised correlation peak and is one eighth off in about half the
-  frames. The testbench therefore bounds the high-SNR check (no more than one
-  frame in 20 may differ from the transmitted bits, none by over 40%), while
-  every frame must equal the model.
+- The exact check rests on a finite draw. Release 1.1 decoded every one of
+  280,000 noiseless frames of the model study at step sizes 6 and 7 and
+  21,000 at each of 8 and 9 (run record R10), and the testbench's runs send
+  4,336 such frames through the design. Noiseless frames at step size 5
+  still lose bits now and then, and at 4 often, so the check covers 6 to 9.
+- The seed delay is an unnormalised correlation peak, so it is one eighth
+  off the channel's delay in about half of the frames, and the tracker's
+  final delay differs from the channel's in about a fifth. Neither costs a
+  bit once the LMS update is stable (run record R10), but both show in the
+  readback.
+- Release 1.0's testbench in ``tb/`` keeps its bound on high-SNR frames
+  (none by over 40%, no more than one in 20), which hid release 1.0's wrong
+  frames.
 - The 8-state form decodes with errors when antenna B's pulse has three taps,
   because it drops the third. It is kept in the RTL but is not the chosen
   size.

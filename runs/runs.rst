@@ -23,12 +23,16 @@ R06  e23d43a    sign-off PASS  +77.1     0         +10.1      0         0    16,
 R07  a2828e9    sign-off PASS  +77.1     0         +10.1      0         0    16,823 um2  ``r07_clean_signoff.rst``
 R08  bad6007    sign-off FAIL  +86.7     0         +10.2      0         0    16,400 um2  ``r08_chain_order_signoff.rst``
 R09  c4b42bb    sign-off PASS  +86.7     0         +10.2      0         0    16,400 um2  ``r09_release_signoff.rst``
+R10  work tree  model study    --        --        --         --        --   --          ``r10_model_study.rst``
+R11  a548330    sign-off FAIL  --        --        -17.2      0         --   --          ``r11_eco1_signoff.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
 tree, committed right after it as the next commit. ``signoff.csv`` holds
 the figures of the last run recorded by the sign-off command's
-``--record``, R09, which signed off release 1.0.
+``--record``, R09, which signed off release 1.0. R11 is ECO 1 on R09's
+layout, whose sign-off failed equivalence, parasitics and hold before the
+run was stopped; its setup slack and the later checks have no figure.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
