@@ -85,14 +85,15 @@ ECO1_LIBS       := $(call settings_value,SLOW_LIB_FILES)
 ECO1_MACROS     := $(call design_field,macros)
 ECO1_ABC        ?= yosys-abc
 
-$(ECO1_CONES_DIR)/inputs.md5: $(ECO1_SYNTH_DIR)/done.md5 $(SYNTH_NETLIST) $(ECO_DB) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(ECO1_NETLIST) $(ECO1_START_DEF) scripts/eco_cones.py,$(ECO1_LIBS) $(ECO1_MACROS) hash seed 0)
+$(ECO1_CONES_DIR)/inputs.md5: $(ECO1_SYNTH_DIR)/done.md5 $(SYNTH_NETLIST) $(ECO_DB) $(FINAL_DB) FORCE
+	$(call stamp,$@,$(SYNTH_NETLIST) $(ECO1_NETLIST) $(ECO1_START_DEF) $(FINAL_DIR)/$(DESIGN_NAME).v scripts/eco_cones.py,$(ECO1_LIBS) $(ECO1_MACROS) hash seed 0)
 
 $(ECO1_PATCH_FILE): $(ECO1_CONES_DIR)/inputs.md5
 	@echo "ECO cones: $(SYNTH_NETLIST) against $(ECO1_NETLIST)"
 	@rm -f $@
 	@PYTHONHASHSEED=0 $(PYTHON_EXE) scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO1_NETLIST) \
-	    --def $(ECO1_START_DEF) --lib $(ECO1_LIBS) --macro $(ECO1_MACROS) \
+	    --def $(ECO1_START_DEF) --layout-netlist $(FINAL_DIR)/$(DESIGN_NAME).v \
+	    --lib $(ECO1_LIBS) --macro $(ECO1_MACROS) \
 	    --abc $(ECO1_ABC) --out $(ECO1_CONES_DIR) > $(ECO1_CONES_DIR)/cones.log 2>&1 \
 	    || { tail -20 $(ECO1_CONES_DIR)/cones.log; exit 1; }
 	@grep "^Cones:" $(ECO1_CONES_DIR)/cones.log

@@ -819,11 +819,12 @@ proc destroy_changed_wires {cells nets} {
     dict keys $reroute
 }
 
-# Every signal wire but the clock tree's, routed again along its guides
+# Every wire of the signal and clock nets, routed again.  Clock wires
+# kept from the start were left partly open on 115 leaf nets of the tree.
 proc destroy_signal_wires {} {
     set names {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {[$net isSpecial]} continue
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             lappend names [$net getName]

@@ -41,8 +41,8 @@ set ECO1_ROUTE_RETRIES 2
 
 # ECO 1 adds about 9,700 cells among the routed wires of the state
 # array, which leave many of their pins no access: routing the changed
-# nets alone left 164,348 violations.  Every signal wire but the clock
-# tree's is destroyed and routed again along its guides.
+# nets alone left 164,348 violations.  Every wire of the signal and
+# clock nets is destroyed and routed again.
 set ECO1_REROUTE_ALL   1
 
 # ------------------------------------------------------------------

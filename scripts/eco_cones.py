@@ -448,6 +448,19 @@ def write_miter(old, new, pairs, path):
 CONFLICT_LIMIT = 1000
 
 
+def layout_text(path, work):
+    """The layout's netlist in the form that Netlist reads: one pin a line
+    and each instance closed on a line of its own."""
+    text = open(path).read()
+    text = re.sub(r"^ ([A-Za-z0-9_]+) (\\\S+ |\S+) ?\(\.", lambda m: f"  {m.group(1)} {m.group(2)} (\n    .",
+                  text, flags=re.M)
+    text = re.sub(r"\)\);\n", ")\n  );\n", text)
+    copy = os.path.join(work, "layout_netlist.v")
+    with open(copy, "w") as stream:
+        stream.write(text)
+    return copy
+
+
 def functional_compare(old, new, pairs, work, abc):
     """SAT sweeping of the miter in ABC, after which every pair that it
     proves equal has a constant 0 output.  Returns the indices of the
@@ -489,6 +502,8 @@ def main():
     parser.add_argument("--macro", nargs="*", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--layout-netlist", required=True,
+                        help="netlist of the start layout, as its flow wrote it")
     args = parser.parse_args()
     started = time.time()
     os.makedirs(args.out, exist_ok=True)
@@ -496,6 +511,7 @@ def main():
     library = read_liberty(args.lib, set(args.macro))
     old = Netlist(args.old, library)
     new = Netlist(args.new, library)
+    routed = Netlist(layout_text(args.layout_netlist, args.out), library)
     print(f"Cones: {len(old.cells)} cells in {args.old}, {len(new.cells)} in {args.new}")
 
     # Instances of the layout, and their masters
@@ -567,6 +583,27 @@ def main():
     # the same function.  Equal hashes show most of them; the rest are
     # found by simulation and proved in ABC.  Everything else behind a
     # changed point is copied.
+    # The layout's repair can move an inversion across a gate, so a gate of
+    # the layout is taken only where its output has the synthesized one's
+    # function, which random simulation of the layout's netlist shows.
+    routed_source = random.Random(3)
+    routed_mask = (1 << 1024) - 1
+    routed_leaves = {}
+    routed_values = {}
+    synth_values = {}
+
+    def routed_leaf(key):
+        if key not in routed_leaves:
+            routed_leaves[key] = routed_source.getrandbits(1024)
+        return routed_leaves[key]
+
+    def same_in_layout(name, pin, net):
+        routed_net = routed.cells[name][1].get(pin) if name in routed.cells else None
+        if routed_net is None or routed.driver.get(routed_net) != (name, pin):
+            return False
+        return (simulate(routed, [routed_net], routed_leaf, routed_values, routed_mask)[routed_net] ==
+                simulate(old, [net], routed_leaf, synth_values, routed_mask)[net])
+
     def layout_source(net):
         name, pin = old.driver[net]
         if name == "<port>":
@@ -577,6 +614,8 @@ def main():
             return None
         if kind == "comb":
             if name not in layout or function_of(layout[name][0]) != function_of(master):
+                return None
+            if not same_in_layout(name, pin, net):
                 return None
             return ("cell", name, pin)
         if kind in ("flop", "latch"):
@@ -645,9 +684,29 @@ def main():
     if candidates:
         pairs = [(label, old_net, new_net, inverted) for label, old_net, new_net, inverted in candidates]
         unproven, _ = functional_compare(old, new, pairs, os.path.join(args.out, "match"), args.abc)
+
+        # Each proof is checked again on fresh random leaves, 4,096 a net
+        check_source = random.Random(2)
+        check_mask = (1 << 4096) - 1
+        check_leaves = {}
+
+        def check_value(key):
+            if key not in check_leaves:
+                check_leaves[key] = check_source.getrandbits(4096)
+            return check_leaves[key]
+
+        new_check = simulate(new, [net for net, _, _, _ in candidates], check_value, {}, check_mask)
+        old_check = simulate(old, [old_net for _, old_net, _, _ in candidates], check_value, {}, check_mask)
+        refuted = 0
         for index, (net, old_net, _, inverted) in enumerate(candidates):
-            if index not in unproven:
-                matched[net] = (old_net, inverted)
+            if index in unproven:
+                continue
+            wanted = (~old_check[old_net] & check_mask) if inverted else old_check[old_net]
+            if new_check[net] != wanted:
+                refuted += 1
+                continue
+            matched[net] = (old_net, inverted)
+        print(f"Cones: {refuted} proved matches refuted by simulation")
     print(f"Cones: {len(region)} cells behind the changed points, {len(candidates)} nets "
           f"simulate as old ones, {len(matched)} proved")
 
