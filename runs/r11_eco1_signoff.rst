@@ -152,11 +152,55 @@ The ECO's layout is nevertheless wrong:
   misses hold by 17 ps at FF in both modes, where the flow's own timing
   read at least +7.2 ps. Its clock net is one of the partly open ones.
 
-Release 1.1 is therefore not signed off. The next run is the ECO with the
-clock wires routed again, after the cause of the equivalence failure is
-found with the cones of one state.
+Release 1.1 is therefore not signed off.
 
-5 Not run or not checked
+5 After R11
+===========
+
+The cause of the equivalence failure was found by simulating the ECO's
+final netlist against the patched netlist, net by net, from one failing
+register. The cones took the output of the layout's inverter ``_1814_``,
+which in the synthesized netlist is the complement of a decision register,
+as a net of the same function. In the layout the release's repair had
+moved an inversion across that gate (its input is now ``net2646``, itself
+an inverter of the register), so the net there is the register itself.
+The cones now take a gate of the layout only where its output keeps the
+synthesized function, which random simulation of the layout's own netlist
+(the release's ``build/final/stcd.v``) shows, and each proved match is
+checked again on fresh random leaves (none was refuted). The ECO also
+destroys and routes the clock nets' wires.
+
+The ECO was run again in the working copy (commit c915d6c) and judged with
+``signoff run signoff/stcd_eco1.toml --only
+equiv,parasitics,slack,electrical,frozen,goals`` (run R12, below). Its 688
+changed and new registers equal the patched netlist's on 512 random
+patterns, and the sign-off's equivalence passed.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 237 s
+   PASS  frozen       7 of 7 items passed, 357 s
+   PASS  electrical   13 of 13 items passed, 422 s
+   FAIL  parasitics   0 of 3 items passed, 429 s
+         fail SS: 119 of 71724 loaded nets have no or partial parasitics
+         (unrouted or open?): clknet_leaf_116_clk, clknet_leaf_135_clk, ...
+   FAIL  slack        36 of 42 items passed, 430 s
+         fail hold/func/FF: -0.02884 ns, u_state_array.update_level_q[46]$_DFF_P_/QN
+         to u_survivor_memory.dec_vector_q[20]$_DFF_P_/SI; 2 of 22713 endpoints miss
+
+The goals item failed only on figures that the partial run did not
+measure. The clock nets stay partly open although their wires were routed
+again, so the cause lies elsewhere (the new registers' clock pins on the
+tree's leaf nets are the first suspect), and the hold misses are again on
+scan hops from new registers, whose clock arrival rests on those nets. The
+flow's own timing read +6.4 ps of hold for the same layout. These two are
+the next work, then the whole sign-off of ``make eco1-signoff``.
+
+The ECO of R12 added 11,509 cells and removed 7,066, resized 203 and moved
+66 start cells, and routed 71,724 nets again, with 0 router violations and
++5.7 ps of setup and +6.4 ps of hold in the flow's timing.
+
+6 Not run or not checked
 ========================
 
 The sign-off run was stopped by the end of the session, so its later checks

@@ -25,6 +25,7 @@ R08  bad6007    sign-off FAIL  +86.7     0         +10.2      0         0    16,
 R09  c4b42bb    sign-off PASS  +86.7     0         +10.2      0         0    16,400 um2  ``r09_release_signoff.rst``
 R10  work tree  model study    --        --        --         --        --   --          ``r10_model_study.rst``
 R11  a548330    sign-off FAIL  --        --        -17.2      0         --   --          ``r11_eco1_signoff.rst``
+R12  c915d6c    part, FAIL     --        --        -28.8      0         0    --          ``r11_eco1_signoff.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -32,7 +33,9 @@ tree, committed right after it as the next commit. ``signoff.csv`` holds
 the figures of the last run recorded by the sign-off command's
 ``--record``, R09, which signed off release 1.0. R11 is ECO 1 on R09's
 layout, whose sign-off failed equivalence, parasitics and hold before the
-run was stopped; its setup slack and the later checks have no figure.
+run was stopped, so its setup slack and the later checks have no figure.
+R12 ran six checks on the ECO after the fix of its cones (R11 record,
+section 5).
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
