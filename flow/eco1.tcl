@@ -211,9 +211,15 @@ proc create_net {name} {
     return $net
 }
 
+# Brackets inside a register's name are escaped, as in the names that
+# the layout read from the netlist. Unescaped, the DEF's readers take them
+# for a bus index, and the new registers' pins fell off their nets.
 proc create_inst {master_name name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "ECO1: no master $master_name" }
+    if {![string match {*\\\[*} $name]} {
+        set name [string map {[ \\[ ] \\]} $name]
+    }
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     if {$inst eq "NULL"} { error "ECO1: instance $name exists already" }
     lappend ::new_insts $inst
