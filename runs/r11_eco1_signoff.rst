@@ -100,7 +100,7 @@ scan chain 7                  1,407 flops
 
 The 48 new registers joined chain 7 by a re-stitch of that chain alone,
 each next to the nearest flop of the same clock. ``doc/eco1_cells.png``
-shows the added cells (green) on the final layout of this run.
+shows the added cells (green) on the final layout of R13 (section 5).
 
 4 Sign-off
 ==========
@@ -199,6 +199,31 @@ the next work, then the whole sign-off of ``make eco1-signoff``.
 The ECO of R12 added 11,509 cells and removed 7,066, resized 203 and moved
 66 start cells, and routed 71,724 nets again, with 0 router violations and
 +5.7 ps of setup and +6.4 ps of hold in the flow's timing.
+
+The partly open nets were those of the 48 new registers (their clock, D,
+QN and scan nets). The ECO had created them with bare brackets in their
+names, where every register that the layout read from the netlist has
+escaped ones, so the DEF's readers took ``update_level_q[18]$_DFF_P_`` for
+a bus index and left its pins off their nets; the hold misses were timed
+on those open nets. With the brackets escaped, the ECO was run again
+(commit 390e5c1, run R13) and the same six checks passed, but for
+goals, which were not asked for:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 249 s
+   PASS  frozen       7 of 7 items passed, 370 s
+   PASS  electrical   13 of 13 items passed, 432 s
+   PASS  parasitics   3 of 3 items passed, 439 s
+   PASS  slack        42 of 42 items passed, 441 s
+   SIGNOFF PARTIAL stcd_eco1 (not signed off): 5 passed
+
+R13 measured +16.1 ps of setup slack at SS and +4.4 ps of hold at FF, and
+the ECO's targets: 11,512 cells added (at most 12,100), 7,066 removed (at
+most 7,800), 74 moved (at most 300), 195 resized and 41,460 nets routed
+again (at most 73,000). The whole ``make eco1-signoff`` on a clean
+checkout, with gate-level simulation, mutants, the RTL compare, power, IR
+drop, DRC and the own checks, is the next run.
 
 6 Not run or not checked
 ========================

@@ -26,6 +26,7 @@ R09  c4b42bb    sign-off PASS  +86.7     0         +10.2      0         0    16,
 R10  work tree  model study    --        --        --         --        --   --          ``r10_model_study.rst``
 R11  a548330    sign-off FAIL  --        --        -17.2      0         --   --          ``r11_eco1_signoff.rst``
 R12  c915d6c    part, FAIL     --        --        -28.8      0         0    --          ``r11_eco1_signoff.rst``
+R13  390e5c1    part, PASS     +16.1     0         +4.4       0         0    --          ``r11_eco1_signoff.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -34,8 +35,9 @@ the figures of the last run recorded by the sign-off command's
 ``--record``, R09, which signed off release 1.0. R11 is ECO 1 on R09's
 layout, whose sign-off failed equivalence, parasitics and hold before the
 run was stopped, so its setup slack and the later checks have no figure.
-R12 ran six checks on the ECO after the fix of its cones (R11 record,
-section 5).
+R12 and R13 ran six checks on the ECO after the fixes of its cones and of
+its new registers' names (R11 record, section 5). R13 passed the five that
+were asked for.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
