@@ -12,9 +12,9 @@ R10 Noiseless decode study (ECO 1)
 Release 1.0's verification summary recorded that a few noiseless frames
 decode with wrong bits at step sizes 6 and 7, and that the seed delay is one
 eighth off in about half of the frames. R10 measures this on the reference
-model alone, separates the causes and chooses the change of release 1.1. It
-is repeated by ``make model-study`` (about 25 minutes on six cores, outside
-CI), which wrote the table below.
+model alone, separates the causes and chooses the change of release 1.1. The
+table below is the output of ``make model-study`` at commit a548330 (about
+25 minutes on six cores, outside CI).
 
 2 Method
 ========
@@ -36,14 +36,6 @@ patched model of the ECO, and the script requires it to give exactly the
 frames of its study form ("update levels at 16, shift towards zero").
 
 3 Results
-=========
-
-The following table gives, for each variant, the frames with any wrong bit
-(also split by step size), the wrong bits (or the bit error rate where it is
-above 0.001), the wrong frames whose first wrong bit is among the first eight
-data bits, the frames whose seed delay or final delay differs from the
-channel's, and the mean error of a seed gain in the units of the gains.
-
 ===============================================  =======  =====  =====  =====  ==========  =======  ========  =========  =============
 Variant                                          Frames   Wrong  mu 6   mu 7   Bits        First 8  Seed off  Final off  Seed gain err
 ===============================================  =======  =====  =====  =====  ==========  =======  ========  =========  =============
@@ -60,6 +52,7 @@ update levels at 24                              140,000  110    3      107    2
 update levels at 16, rounding                    140,000  0      0      0      0           0        47.8 %    16.6 %     2.88
 update levels at 16, shift towards zero          140,000  0      0      0      0           0        47.8 %    18.3 %     2.88
 release 1.1 model                                140,000  0      0      0      0           0        47.8 %    18.3 %     2.88
+release 1.1 model, seeds 15 to 28                140,000  0      0      0      0           0        47.7 %    18.7 %     2.86
 release 1.0 model, noise 10                      21,000   20654  10361  10293  BER 0.2274  13445    51.7 %    75.0 %     5.04
 release 1.1 model, noise 10                      21,000   20286  10203  10083  BER 0.0953  9832     51.7 %    72.5 %     5.04
 release 1.0 model, noise 20                      21,000   20999  10540  10459  BER 0.4348  20156    59.6 %    82.1 %     8.54

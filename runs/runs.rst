@@ -23,7 +23,7 @@ R06  e23d43a    sign-off PASS  +77.1     0         +10.1      0         0    16,
 R07  a2828e9    sign-off PASS  +77.1     0         +10.1      0         0    16,823 um2  ``r07_clean_signoff.rst``
 R08  bad6007    sign-off FAIL  +86.7     0         +10.2      0         0    16,400 um2  ``r08_chain_order_signoff.rst``
 R09  c4b42bb    sign-off PASS  +86.7     0         +10.2      0         0    16,400 um2  ``r09_release_signoff.rst``
-R10  work tree  model study    --        --        --         --        --   --          ``r10_model_study.rst``
+R10  a548330    model study    --        --        --         --        --   --          ``r10_model_study.rst``
 R11  a548330    sign-off FAIL  --        --        -17.2      0         --   --          ``r11_eco1_signoff.rst``
 R12  c915d6c    part, FAIL     --        --        -28.8      0         0    --          ``r11_eco1_signoff.rst``
 R13  390e5c1    part, PASS     +16.1     0         +4.4       0         0    --          ``r11_eco1_signoff.rst``
