@@ -818,6 +818,43 @@ index 31ad248..fc1a877 100644
          default:         fail($sformatf("unknown test %s", test_name));
        endcase
        finish_run();
+diff --git a/tb/stcd_tb.sv b/tb/stcd_tb.sv
+index 524234d..92eaf16 100644
+--- a/tb/stcd_tb.sv
++++ b/tb/stcd_tb.sv
+@@ -42,6 +42,21 @@ module stcd_tb;
+     if (dut_scan_mode !== pins.scan_mode)
+       dut_scan_mode = pins.scan_mode;
+ 
++  // The bench writes the ring inputs from its class just after a falling
++  // edge of ring_clk. In a gate-level run of the synthesized netlist the
++  // simulator did not pass those writes on to every gate behind the ports,
++  // so the ring station never saw its requests. The design takes copies
++  // that a process of this module makes 1 ps after that edge instead, half
++  // a ring cycle before they are sampled.
++  logic       dut_ring_in_valid = 1'b0;
++  logic [7:0] dut_ring_in_data  = 8'h00;
++
++  always @(negedge pins.ring_clk) begin
++    #0.001;
++    dut_ring_in_valid = pins.ring_in_valid;
++    dut_ring_in_data  = pins.ring_in_data;
++  end
++
+   stcd dut (
+     .clk            (pins.clk),
+     .rst_n          (dut_rst_n),
+@@ -55,8 +70,8 @@ module stcd_tb;
+     .bit_chan       (pins.bit_chan),
+     .ring_clk       (pins.ring_clk),
+     .ring_rst_n     (dut_ring_rst_n),
+-    .ring_in_valid  (pins.ring_in_valid),
+-    .ring_in_data   (pins.ring_in_data),
++    .ring_in_valid  (dut_ring_in_valid),
++    .ring_in_data   (dut_ring_in_data),
+     .ring_out_valid (pins.ring_out_valid),
+     .ring_out_data  (pins.ring_out_data),
+     .scan_en        (1'b0),
 diff --git a/tb/stcd_tb_pkg.sv b/tb/stcd_tb_pkg.sv
 index 8b2f74d..302bb14 100644
 --- a/tb/stcd_tb_pkg.sv
