@@ -332,6 +332,24 @@ eco1-signoff: gds views eco1
 	    $(MAKE) --no-print-directory eco1-except || status=1; \
 	    $(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 
+# Before-and-after table of the ECO against the release, from the
+# sign-off reports and state-loop logs of both (outside CI).  By default
+# the release's side is this build's own 'make signoff' and 'make
+# own-checks'; another run's folders can be named instead.
+ECO1_BEFORE_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+ECO1_BEFORE_LOOPS  ?= $(CHECKS_DIR)/loop_slack.log
+ECO1_BEFORE_NAME   ?= release 1.0
+ECO1_AFTER_NAME    ?= ECO 1
+
+.PHONY: eco1-compare
+eco1-compare:
+	$(PYTHON_EXE) scripts/eco_compare.py \
+	    --before $(ECO1_BEFORE_REPORT) --before-loops $(ECO1_BEFORE_LOOPS) \
+	    --before-name '$(ECO1_BEFORE_NAME)' \
+	    --after $(SIGNOFF_OUT)/eco1/report.json \
+	    --after-loops $(ECO1_CHECKS_DIR)/loop_slack.log \
+	    --after-name '$(ECO1_AFTER_NAME)' --out $(ECO1_DIR)/compare.rst
+
 # ------------------------------------------------------------------
 # Update of the patched RTL against the model
 # ------------------------------------------------------------------
