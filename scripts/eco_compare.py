@@ -130,7 +130,7 @@ def main():
                        ("cells resized", "cells_resized"),
                        ("cells moved", "cells_moved"),
                        ("nets rerouted", "nets_rerouted")):
-        rows.append((label, "(release)", f"{figure(after, key, a_name):,}"))
+        rows.append((label, "--", f"{figure(after, key, a_name):,}"))
 
     both("DRC violations", "drc_violations", lambda v: f"{v:,}")
     both("DRC stock-deck markers", "drc_stock_markers", lambda v: f"{v:,}")
