@@ -27,6 +27,12 @@ exactly as sent. The testbench also computes each frame's seed delay from the
 received samples by the rule of section 3.7 of the specification, with its
 own code, and the model's seed delay must equal it.
 
+Release 1.1's testbench drives ``ring_in_valid`` and ``ring_in_data``
+through copies that its top makes 1 ps after each falling edge of
+``ring_clk``, because the simulator of the sign-off's gate-level check left
+gates behind those ports at their old value when the bench wrote them from
+its class (run record R14). Release 1.0's testbench drives them directly.
+
 The twelve runs are listed below. Together they take about 36 s in the
 sign-off's build. They also pass in the simulator in four states, which
 exits with status 1 when a run fails. Transfers at the first two edges of
@@ -102,9 +108,10 @@ of them, and one such frame in 20 may differ at all.
 The sign-off command's coverage check reached 99.8% of the RTL's lines and
 99.7% of its branches over the twelve runs (run R06).
 
-On release 1.1's patched RTL and testbench the coverage check passed in
-R11, with one branch of the ring station (``if (accept)``) not reached. The
-mutant check of release 1.1 had not ended when R11 was stopped.
+On release 1.1's patched RTL and testbench (run R15) the coverage check
+reached 99.8% of the lines and 99.7% of the branches. The two lines that no
+run reaches are those of release 1.0 in the ring station. The mutant check
+caught 29 of 30 and 17 of 20, and its survivors are the four below.
 
 The mutant check caught 29 of 30 mutants over all modules and 17 of 20 in
 control logic (run R06). Of the seven survivors of the first
@@ -179,6 +186,14 @@ endpoint again without them (run record R07).
   final delay differs from the channel's in about a fifth. Neither costs a
   bit once the LMS update is stable (run record R10), but both show in the
   readback.
+- Release 1.0's testbench in ``tb/`` writes the ring inputs from its class
+  straight into the ports, which the simulator of the gate-level check did
+  not pass on to every gate of release 1.1's synthesized netlist (R14). Its
+  gate-level runs of release 1.0 passed (R09), but a new synthesis of
+  release 1.0 could meet the same fault. The copies of release 1.1's
+  testbench avoid it without a cause found inside the simulator, and the
+  reset and ``scan_mode`` copies, which wait on the interface member, rest
+  on the simulator waking them, as it did in every run.
 - Release 1.0's testbench in ``tb/`` keeps its bound on high-SNR frames
   (none by over 40%, no more than one in 20), which hid release 1.0's wrong
   frames.

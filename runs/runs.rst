@@ -27,17 +27,23 @@ R10  a548330    model study    --        --        --         --        --   -- 
 R11  a548330    sign-off FAIL  --        --        -17.2      0         --   --          ``r11_eco1_signoff.rst``
 R12  c915d6c    part, FAIL     --        --        -28.8      0         0    --          ``r11_eco1_signoff.rst``
 R13  390e5c1    part, PASS     +16.1     0         +4.4       0         0    --          ``r11_eco1_signoff.rst``
+R14  8e75c87    sign-off FAIL  +16.1     0         +4.4       0         0    16,863 um2  ``r14_release11_signoff.rst``
+R15  d7c2a81    sign-off PASS  +16.1     0         +4.4       0         0    16,863 um2  ``r14_release11_signoff.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
 tree, committed right after it as the next commit. ``signoff.csv`` holds
-the figures of the last run recorded by the sign-off command's
-``--record``, R09, which signed off release 1.0. R11 is ECO 1 on R09's
+the figures that the sign-off command's ``--record`` wrote for R09, which
+signed off release 1.0 (rows ``stcd``), and for R15, which signed off
+release 1.1 (rows ``stcd_eco1``). R11 is ECO 1 on R09's
 layout, whose sign-off failed equivalence, parasitics and hold before the
 run was stopped, so its setup slack and the later checks have no figure.
 R12 and R13 ran six checks on the ECO after the fixes of its cones and of
 its new registers' names (R11 record, section 5). R13 passed the five that
-were asked for.
+were asked for. R14 and R15 ran ``make eco1-signoff`` from clean checkouts.
+R14 failed only the gate-level runs of the patched synthesized netlist,
+through a simulator fault that the testbench of R15 works round, and R15
+signed off release 1.1.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off

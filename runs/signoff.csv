@@ -16,3 +16,20 @@ stcd,setup_slack_ns,0.08673
 stcd,synth_cells,55053
 stcd,timed_endpoints,45472
 stcd,wire_length_um,409039
+stcd_eco1,bench_capacity_mbps,425.34
+stcd_eco1,bench_steps_per_cycle,1.0004
+stcd_eco1,bench_traffic_end_ns,27132.1
+stcd_eco1,bench_traffic_start_ns,6455.2
+stcd_eco1,cell_area_um2,9841.06
+stcd_eco1,core_area_um2,28407.7
+stcd_eco1,die_area_um2,29914.2
+stcd_eco1,excepted_endpoints,3014
+stcd_eco1,exceptions,15
+stcd_eco1,hold_slack_ns,0.004391
+stcd_eco1,max_delays_ns,31.176
+stcd_eco1,period_ns,1.176
+stcd_eco1,power_mw,64.0719
+stcd_eco1,setup_slack_ns,0.016111
+stcd_eco1,synth_cells,59340
+stcd_eco1,timed_endpoints,45592
+stcd_eco1,wire_length_um,451507
