@@ -120,9 +120,10 @@ reaches are those of release 1.0.
 4 Before and after
 ==================
 
-The table compares R15 with R09. It was written by ``make eco1-compare``
-in R15's build, with ``ECO1_BEFORE_REPORT`` and ``ECO1_BEFORE_LOOPS`` set
-to the report and loop log of R09's build. Power, IR drop and every path
+The table compares R15 with R09. It was written by
+``scripts/eco_compare.py`` of commit 886d6e1, as ``make eco1-compare``
+runs it, from R15's sign-off report and loop log and from those of R09's
+build (``ECO1_BEFORE_REPORT`` and ``ECO1_BEFORE_LOOPS``). Power, IR drop and every path
 through a RAM are estimates, because the RAMs have a typical view only.
 
 .. include:: r15_eco1_compare.rst
