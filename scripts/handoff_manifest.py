@@ -56,16 +56,19 @@ def signoff_lines(report_path, figures_path, hashes):
     # The record holds the figures rounded to six significant digits.
     if os.path.isfile(figures_path):
         figures = report.get("figures", {})
+        # The record keeps one set of rows for each configuration.
         with open(figures_path) as stream:
-            rows = list(csv.DictReader(stream))
+            rows = [row for row in csv.DictReader(stream) if row.get("name") == report.get("name")]
         differ = [row["figure"] for row in rows
-                  if row.get("name") != report.get("name")
-                  or not isinstance(figures.get(row["figure"]), (int, float))
+                  if not isinstance(figures.get(row["figure"]), (int, float))
                   or float(row["value"]) != float(f"{figures[row['figure']]:.6g}")]
-        if rows and not differ:
+        if not rows:
+            lines.append(("", f"{figures_path} holds no figures of {report.get('name')}"))
+        elif not differ:
             lines.append(("", f"{figures_path} holds this run's {len(rows)} figures"))
         else:
-            lines.append(("", f"{figures_path} holds another run ({len(differ)} of {len(rows)} figures differ)"))
+            lines.append(("", f"{figures_path} holds another run of {report.get('name')} "
+                              f"({len(differ)} of {len(rows)} figures differ)"))
     else:
         lines.append(("", f"no {figures_path}"))
     return lines
