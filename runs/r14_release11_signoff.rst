@@ -22,7 +22,8 @@ own checks on the ECO's layout and patched RTL.
 In both runs the rebuilt release 1.0 layout was identical to R09's: the
 DEF, the final netlist and the SPEF have the same MD5 sums, and the GDS
 differs from R09's only in its time stamps (1,360 bytes, same length). The
-ECO's DEF was identical in R13, R14 and R15.
+ECO's DEF was identical in R13, R14 and R15, so ``doc/eco1_cells.png``,
+made from R13's layout, shows release 1.1.
 
 ====  =========  ==================================================  ==========
 Run   Commit     Result                                              Time
