@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. r14_release11_signoff.rst : R14 and R15, clean sign-off of release 1.1
+.. r14_release11_signoff.rst : R14 to R16, clean sign-offs of both releases
 .. ==========================================================================
 
-==============================================
-R14 and R15 Clean sign-off of release 1.1
-==============================================
+=================================================
+R14 to R16 Clean sign-offs of release 1.1 and 1.0
+=================================================
 
 1 Runs
 ======
@@ -141,7 +141,27 @@ to +4.4 ps, on a scan hop from a new level register into the survivor
 memory. Both modes meet the limits, with 8 ps of hold uncertainty already
 in the figure.
 
-5 Not run or not checked
+5 Release 1.0 after release 1.1 (R16)
+=====================================
+
+To show that ``make signoff`` still builds and signs off release 1.0 with
+the make files of release 1.1, a clean clone of commit ecb260b ran
+``make signoff SIGNOFF_ARGS="--record -j 8" THREADS=8`` with an empty
+``build/`` (run R16). It took 38.0 minutes and gave SIGNOFF PASS with 28
+checks, and every own check passed. The final DEF has R09's MD5 sum, and
+``--record`` left ``runs/signoff.csv`` unchanged, so every recorded figure
+equals R09's (setup +86.7 ps at SS, hold +10.2 ps at FF).
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1617 s
+   PASS  mutants      2 of 2 items passed, 1992 s
+   SIGNOFF PASS stcd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   loop_slack: PASS, 16 state loops
+   SCAN FLUSH PASS
+   RESET XCHECK PASS
+
+6 Not run or not checked
 ========================
 
 - The DRC deck ran on 66 of the die's 330 windows, as in R09; other windows
