@@ -30,6 +30,7 @@ R13  390e5c1    part, PASS     +16.1     0         +4.4       0         0    -- 
 R14  8e75c87    sign-off FAIL  +16.1     0         +4.4       0         0    16,863 um2  ``r14_release11_signoff.rst``
 R15  d7c2a81    sign-off PASS  +16.1     0         +4.4       0         0    16,863 um2  ``r14_release11_signoff.rst``
 R16  ecb260b    sign-off PASS  +86.7     0         +10.2      0         0    16,400 um2  ``r14_release11_signoff.rst``
+R17  7f9ad43    sign-off PASS  +16.1     0         +4.4       0         0    16,863 um2  ``r17_repeat_and_drc_windows.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -45,7 +46,9 @@ were asked for. R14 and R15 ran ``make eco1-signoff`` from clean checkouts.
 R14 failed only the gate-level runs of the patched synthesized netlist,
 through a simulator fault that the testbench of R15 works round, and R15
 signed off release 1.1. R16 signed off release 1.0 again from a clean checkout of
-the later make files, with R09's figures.
+the later make files, with R09's figures. R17 repeated release 1.1's target on a
+machine with no earlier results, with R15's figures, and drew four more
+sets of DRC windows on each release's layout.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
