@@ -30,16 +30,20 @@ settings_value = $(shell echo 'source flow/settings.tcl; puts [set $(1)]' | tcls
 # Clock tree
 # ------------------------------------------------------------------
 
-CTS_DB     := $(CTS_DIR)/$(DESIGN_NAME).odb
-CTS_INPUTS := $(PLACE_DB) $(STAGE_COMMON) flow/cts.tcl
+# The tree starts from the placement, or from a stage after it, such as
+# release 1.2's spare cells (flow/r12.mk).
+CTS_START_DB ?= $(PLACE_DB)
 
-$(CTS_DIR)/inputs.md5: $(PLACE_DB) FORCE
+CTS_DB     := $(CTS_DIR)/$(DESIGN_NAME).odb
+CTS_INPUTS := $(CTS_START_DB) $(STAGE_COMMON) flow/cts.tcl
+
+$(CTS_DIR)/inputs.md5: $(CTS_START_DB) FORCE
 	$(call stamp,$@,$(CTS_INPUTS),$(PNR_VERSION))
 
 $(CTS_DB): $(CTS_DIR)/inputs.md5
 	@echo "Clock tree"
 	@rm -f $@
-	@$(call run_layout,cts,$(CTS_DIR),INPUT_DB=$(PLACE_DB) $(MODES_ENV))
+	@$(call run_layout,cts,$(CTS_DIR),INPUT_DB=$(CTS_START_DB) $(MODES_ENV))
 	@grep -E "^(Timing|Cells|Limits|CTS) " $(CTS_DIR)/cts.log
 
 .PHONY: cts
