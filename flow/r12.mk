@@ -40,7 +40,17 @@ spares: $(SPARES_DB)
 # patched copy's design description and netlist, with the tree starting
 # from the spare stage.
 R12_MAKE = $(MAKE) --no-print-directory BUILD=$(R12_DIR) DESIGN_JSON=$(ECO1_DESIGN) \
-           SYNTH_DIR=$(ECO1_SYNTH_DIR) CTS_START_DB=$(R12_DIR)/spares/$(DESIGN_NAME).odb
+           SYNTH_DIR=$(ECO1_SYNTH_DIR) CTS_START_DB=$(R12_DIR)/spares/$(DESIGN_NAME).odb \
+           LAYOUT_HOOKS=$(R12_SETTINGS)
+
+# Release 1.2's own settings (flow/r12_settings.tcl) are read after the
+# release's and the router's own, through one file that holds both.
+R12_SETTINGS := $(R12_DIR)/layout_settings.tcl
+
+$(R12_SETTINGS): $(LAYOUT_HOOKS) flow/r12_settings.tcl FORCE
+	@mkdir -p $(dir $@)
+	@cat $(LAYOUT_HOOKS) flow/r12_settings.tcl > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 R12_FINAL_DIR := $(R12_DIR)/final
 R12_FINAL_DB  := $(R12_FINAL_DIR)/$(DESIGN_NAME).odb
@@ -50,29 +60,29 @@ R12_PICTURE   ?= doc/layout_r12.png
 
 .PHONY: r12-place r12-spares r12-cts r12-groute r12-route r12-finish r12 r12-picture
 
-r12-place: eco1-synth
+r12-place: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) place
 
-r12-spares: eco1-synth
+r12-spares: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) spares
 
-r12-cts: eco1-synth
+r12-cts: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) cts
 
-r12-groute: eco1-synth
+r12-groute: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) groute
 
-r12-route: eco1-synth
+r12-route: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) route
 
-r12-finish: eco1-synth
+r12-finish: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) finish
 
 # GDS, views and the netlist and parasitics beside them
-r12: eco1-synth
+r12: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) views
 
-r12-picture: eco1-synth
+r12-picture: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) $(CURDIR)/$(R12_PICTURE) PICTURE=$(CURDIR)/$(R12_PICTURE)
 
 # ------------------------------------------------------------------
@@ -113,17 +123,44 @@ r12-check-clocks: r12-finish
 	@mkdir -p $(R12_CHECKS_DIR)
 	@$(call run_check,scripts/clock_report.tcl,$(R12_CHECKS_DIR)/clock_report.log,$(R12_FINAL_ENV))
 
+# $(call spare_check,DEF,LOG): the spare check on a layout
+define spare_check
+$(PYTHON_EXE) scripts/spare_check.py $(R12_SPARE_ARGS) --def $(1) > $(2) 2>&1; status=$$?; \
+    grep -E "^(spare_[a-z_]+|CHECK spares):" $(2); exit $$status
+endef
+
+# $(call spare_check_bad,DEF,FOLDER): the check on altered copies of a
+# layout, each of which must fail on its own item
+define spare_check_bad
+$(PYTHON_EXE) scripts/spare_check_bad.py --cases $(SPARE_BAD_CASES) $(R12_SPARE_ARGS) --def $(1) \
+    --work $(2) > $(2).log 2>&1; status=$$?; \
+    grep -E "^[a-z_]+: (PASS|FAIL)|^CHECK" $(2).log; exit $$status
+endef
+
+SPARE_BAD_CASES := tests/cases/spare_check_bad/cases.txt
+
 r12-check-spares: r12-finish
 	@mkdir -p $(R12_CHECKS_DIR)
-	@$(PYTHON_EXE) scripts/spare_check.py $(R12_SPARE_ARGS) --def $(R12_FINAL_DIR)/$(DESIGN_NAME).def \
-	    > $(R12_CHECKS_DIR)/spare_check.log 2>&1; status=$$?; \
-	    grep -E "^(spare_[a-z_]+|CHECK spares):" $(R12_CHECKS_DIR)/spare_check.log; exit $$status
+	@$(call spare_check,$(R12_FINAL_DIR)/$(DESIGN_NAME).def,$(R12_CHECKS_DIR)/spare_check.log)
+
+r12-check-spares-bad: r12-finish
+	@mkdir -p $(R12_CHECKS_DIR)
+	@$(call spare_check_bad,$(R12_FINAL_DIR)/$(DESIGN_NAME).def,$(R12_CHECKS_DIR)/spare_check_bad)
+
+# The flow of every landing runs release 1.2 through its spare stage, the
+# spare check on that layout and the altered copies of it.
+.PHONY: ci-spares
+ci-spares: r12-spares
+	@mkdir -p $(R12_CHECKS_DIR)
+	@$(call spare_check,$(R12_DIR)/spares/$(DESIGN_NAME).def,$(R12_CHECKS_DIR)/spare_check_placed.log)
+	@$(call spare_check_bad,$(R12_DIR)/spares/$(DESIGN_NAME).def,$(R12_CHECKS_DIR)/spare_check_bad_placed)
 
 r12-scan-flush: r12-finish
 	@$(MAKE) --no-print-directory scan-flush NETLIST=$(R12_FINAL_DIR)/$(DESIGN_NAME).v \
 	    SCAN_CHAIN_FILE=$(R12_DIR)/place/scan_chains.txt SCAN_FLUSH_DIR=$(R12_DIR)/scan_flush
 
-r12-own-checks: r12-check-floorplan r12-check-loops r12-check-vt r12-check-clocks r12-check-spares
+r12-own-checks: r12-check-floorplan r12-check-loops r12-check-vt r12-check-clocks r12-check-spares \
+                r12-check-spares-bad
 	@$(MAKE) --no-print-directory r12-scan-flush
 	@$(MAKE) --no-print-directory eco1-reset-xcheck
 	@$(MAKE) --no-print-directory lms-check

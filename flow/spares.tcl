@@ -40,7 +40,7 @@ foreach line [split [read $stream] "\n"] {
     }
 }
 close $stream
-foreach key {tie prefix pitch_um macro_clearance_um dense_share dense_module} {
+foreach key {tie prefix pitch_um macro_clearance_um open_tile_cells dense_share dense_module} {
     if {![dict exists $plan $key]} { error "$plan_file sets no $key" }
 }
 if {![llength $kinds]} { error "$plan_file names no kind" }
@@ -91,28 +91,42 @@ set rows    [expr {int(ceil(double([$core dy]) / $pitch))}]
 set dense_module [dict get $plan dense_module]
 array set tile_area {}
 array set tile_dense {}
+array set tile_open {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE"} continue
     set box [$inst getBBox]
-    set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $pitch}]
-    set row    [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $pitch}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {($x - [$core xMin]) / $pitch}]
+    set row    [expr {($y - [$core yMin]) / $pitch}]
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     set key $column,$row
-    if {![info exists tile_area($key)]} { set tile_area($key) 0.0; set tile_dense($key) 0.0 }
+    if {![info exists tile_area($key)]} {
+        set tile_area($key) 0.0
+        set tile_dense($key) 0.0
+        set tile_open($key) {0 0 0}
+    }
     set tile_area($key) [expr {$tile_area($key) + $area}]
     if {[string match $dense_module.* [$inst getName]]} {
         set tile_dense($key) [expr {$tile_dense($key) + $area}]
+    }
+    if {![kept_out $x $y]} {
+        lassign $tile_open($key) count sum_x sum_y
+        set tile_open($key) [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
     }
 }
 
 # Group centres: the centre of each tile, or two points on its diagonal
 # where the state array has dense_share of the tile's cells.  A centre
-# within the clearance of a RAM, or too near the core's edge for a group,
-# takes none.
+# within the clearance of a RAM moves to the middle of the tile's cells
+# outside it, if the tile has at least open_tile_cells of them, so that
+# the cells beside the RAMs keep a group near.  A centre too near the
+# core's edge for a group takes none.
 set edge [um 3.0]
 set centres {}
 set dense_tiles 0
+set moved_centres 0
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         set x0 [expr {[$core xMin] + $column * $pitch}]
@@ -131,7 +145,15 @@ for {set row 0} {$row < $rows} {incr row} {
         }
         foreach point $points {
             lassign $point x y
-            if {[kept_out $x $y]} continue
+            if {[kept_out $x $y]} {
+                if {![info exists tile_open($key)]} continue
+                lassign $tile_open($key) count sum_x sum_y
+                if {$count < [dict get $plan open_tile_cells]} continue
+                set x [expr {$sum_x / $count}]
+                set y [expr {$sum_y / $count}]
+                if {[kept_out $x $y]} continue
+                incr moved_centres
+            }
             if {$x < [$core xMin] + $edge || $x > [$core xMax] - $edge ||
                 $y < [$core yMin] + $edge || $y > [$core yMax] - $edge} continue
             lappend centres [list $x $y]
@@ -239,8 +261,8 @@ foreach inst $spares {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "Spares: %d groups (%d tiles of %d dense), %d cells, %d flops, %.1f um2" \
-          $group $dense_tiles [expr {$columns * $rows}] [llength $spares] $flops $area]
+puts [format "Spares: %d groups (%d tiles of %d dense, %d centres moved off a RAM), %d cells, %d flops, %.1f um2" \
+          $group $dense_tiles [expr {$columns * $rows}] $moved_centres [llength $spares] $flops $area]
 report_design_area
 
 estimate_parasitics -placement
