@@ -8,7 +8,8 @@
 # -o with the full path of the final database (build/final/stcd.odb).
 
 # RELEASE=1.1 collects the layout of ECO 1 (flow/eco1.mk) in place of
-# release 1.0's, into a folder of its own.
+# release 1.0's, into a folder of its own, and RELEASE=1.2 the new layout
+# of flow/r12.mk, with the map of its spare cells.
 RELEASE ?= 1.0
 
 ifeq ($(RELEASE),1.0)
@@ -27,8 +28,16 @@ HANDOFF_GDS_SOURCE     := $(ECO1_GDS)
 HANDOFF_VIEWS_DIR      := $(ECO1_VIEWS_DIR)
 HANDOFF_VIEWS_SOURCE   := $(ECO1_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/eco1/report.json
+else ifeq ($(RELEASE),1.2)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.2
+HANDOFF_FINAL_DB       := $(R12_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R12_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R12_GDS)
+HANDOFF_VIEWS_DIR      := $(R12_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R12_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r12/report.json
 else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
@@ -90,6 +99,20 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
 
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
+
+ifeq ($(RELEASE),1.2)
+HANDOFF_SPARES := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
+HANDOFF_FILES  += $(HANDOFF_SPARES)
+
+# The spare map is written by the spare check from the final layout, and
+# only if the check passes.
+$(HANDOFF_SPARES): $(HANDOFF_FINAL_DB) scripts/spare_check.py $(SPARE_PLAN)
+	@mkdir -p $(@D)/logs
+	@$(PYTHON_EXE) scripts/spare_check.py $(R12_SPARE_ARGS) --def $(R12_FINAL_DIR)/$(DESIGN_NAME).def \
+	    --map $@ > $(@D)/logs/spare_map.txt 2>&1 \
+	    || { grep -E "^(spare_[a-z_]+|CHECK spares|Map):" $(@D)/logs/spare_map.txt; rm -f $@; exit 1; }
+	@grep "^Map:" $(@D)/logs/spare_map.txt
+endif
 
 # ------------------------------------------------------------------
 # Copies of the final layout

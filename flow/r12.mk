@@ -56,6 +56,8 @@ R12_FINAL_DIR := $(R12_DIR)/final
 R12_FINAL_DB  := $(R12_FINAL_DIR)/$(DESIGN_NAME).odb
 R12_GDS       := $(R12_FINAL_DIR)/$(DESIGN_NAME).gds
 R12_VIEWS_DIR := $(R12_DIR)/views
+R12_VIEWS     := $(R12_VIEWS_DIR)/$(DESIGN_NAME).lef $(R12_VIEWS_DIR)/$(DESIGN_NAME)_ss.lib \
+                 $(R12_VIEWS_DIR)/$(DESIGN_NAME)_ff.lib
 R12_PICTURE   ?= doc/layout_r12.png
 
 .PHONY: r12-place r12-spares r12-cts r12-groute r12-route r12-finish r12 r12-picture
@@ -82,8 +84,39 @@ r12-finish: eco1-synth $(R12_SETTINGS)
 r12: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) views
 
-r12-picture: eco1-synth $(R12_SETTINGS)
-	@$(R12_MAKE) $(CURDIR)/$(R12_PICTURE) PICTURE=$(CURDIR)/$(R12_PICTURE)
+# The hand-off set of release 1.2 (make handoff RELEASE=1.2) takes the
+# final layout that make r12 built.
+$(R12_FINAL_DB) $(R12_GDS) $(R12_VIEWS):
+	@test -s $@ || { echo "Release 1.2: no $@, run make r12"; exit 1; }
+
+# Hold buffers by stage and class, and cells by kind against the
+# final layouts of releases 1.0 and 1.1 where this build has them
+r12-hold-classes: eco1-synth $(R12_SETTINGS)
+	@$(R12_MAKE) hold-classes
+
+r12-cell-kinds:
+	@$(PYTHON_EXE) scripts/cell_kinds.py --lef $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
+	    --def $(foreach layout,1.0=$(FINAL_DIR) 1.1=$(ECO1_FINAL_DIR) 1.2=$(R12_FINAL_DIR), \
+	          $(if $(wildcard $(lastword $(subst =, ,$(layout)))/$(DESIGN_NAME).def),$(layout)/$(DESIGN_NAME).def))
+
+.PHONY: r12-hold-classes r12-cell-kinds
+
+# Pictures: the routed layout, its floorplan by unit, and the spares
+R12_FLOORPLAN_PICTURE ?= doc/floorplan_r12.png
+R12_SPARE_PICTURE     ?= doc/spares_r12.png
+
+$(R12_SPARE_PICTURE): $(R12_FINAL_DB) scripts/eco_picture.tcl
+	@echo "Release 1.2: picture of the spare cells"
+	@awk '!/^#/ { print $$1 }' $(R12_DIR)/spares/spares.txt > $(R12_DIR)/spare_names.txt
+	@env QT_QPA_PLATFORM=offscreen SETTINGS=flow/settings.tcl \
+	    DEF=$(R12_FINAL_DIR)/$(DESIGN_NAME).def CELLS=$(R12_DIR)/spare_names.txt \
+	    IMAGE=$@ WIDTH=$(PICTURE_WIDTH) \
+	    openroad -threads 2 -exit -no_splash -no_init scripts/eco_picture.tcl \
+	    > $(R12_DIR)/spare_picture.log 2>&1 \
+	    || { tail -5 $(R12_DIR)/spare_picture.log; exit 1; }
+
+r12-picture: eco1-synth $(R12_SETTINGS) $(R12_SPARE_PICTURE)
+	@$(R12_MAKE) picture PICTURE=$(CURDIR)/$(R12_PICTURE) FLOORPLAN_PICTURE=$(CURDIR)/$(R12_FLOORPLAN_PICTURE)
 
 # ------------------------------------------------------------------
 # Own checks on release 1.2's layout

@@ -4,6 +4,7 @@
 # ==================================================================
 
 import argparse
+import os
 import re
 import sys
 import time
@@ -796,6 +797,35 @@ def load(label, problems, reader, *arguments):
     return None
 
 
+# ------------------------------------------------------------------
+# Spare map
+# ------------------------------------------------------------------
+
+def write_map(path, layout, macros, spares, kinds):
+    masters = {kind: master for kind, master, _ in kinds}
+    dbu = layout.dbu
+    rows = []
+    for group in spares.groups:
+        members = [("tie", spares.ties[group])] if group in spares.ties else []
+        for kind, _, _ in kinds:
+            members += [(kind, name) for _, name in sorted(spares.members.get((group, kind), []))]
+        for kind, name in members:
+            raw, master, x, y, orient, _ = layout.components[name]
+            centre_x, centre_y = centre(layout, macros, name)
+            rows.append((raw, kind, master, group, x / dbu, y / dbu, orient, centre_x / dbu, centre_y / dbu))
+    with open(path + ".tmp", "w") as stream:
+        stream.write("# Spare cells of the final layout, written by scripts/spare_check.py.\n")
+        stream.write("# Inputs are tied low to the group's tie cell (kind tie), outputs are open,\n")
+        stream.write("# and each flop's CLK is on the core clock.  Places in um from the die's\n")
+        stream.write("# lower left corner: the cell's origin with its orientation, and its centre.\n")
+        stream.write(f"# {'name':<24} {'kind':<6} {'cell':<22} {'group':>5} {'x':>9} {'y':>9} {'orient':<6} "
+                     f"{'centre_x':>9} {'centre_y':>9}\n")
+        for raw, kind, master, group, x, y, orient, centre_x, centre_y in rows:
+            stream.write(f"{raw:<26} {kind:<6} {master:<22} {group:>5} {x:9.3f} {y:9.3f} {orient:<6} "
+                         f"{centre_x:9.3f} {centre_y:9.3f}\n")
+    os.replace(path + ".tmp", path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
@@ -803,6 +833,7 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--map", help="spare map to write, for whoever makes a metal fix")
     arguments = parser.parse_args()
     start = time.monotonic()
 
@@ -852,6 +883,14 @@ def main():
         if not spares.names:
             faults.insert(0, "no spare on the layout")
         passed = report(item, faults, summary, details) and passed
+
+    if arguments.map:
+        if spares and spares.names and macros:
+            write_map(arguments.map, layout, macros, spares, plan[0])
+            print(f"Map: {len(spares.names)} spares in {arguments.map}")
+        else:
+            print(f"Map: no spare to write in {arguments.map}")
+            passed = False
 
     print(f"Run time: {time.monotonic() - start:.1f} s")
     print(f"CHECK spares: {'PASS' if passed else 'FAIL'}")
