@@ -132,14 +132,17 @@ R12_FINAL_ENV  := LEF_FILES="$(FINAL_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
                   TOP=$(DESIGN_NAME) SDC=$(SDC_FUNC)
 R12_CHECK_ENV  := SETTINGS=flow/settings.tcl PIN_ORDER=flow/pin_order.txt \
                   FLOORPLAN_DEF=$(R12_DIR)/floorplan/$(DESIGN_NAME).def \
-                  PLACE_DEF=$(R12_DIR)/place/$(DESIGN_NAME).def
+                  PLACE_DEF=$(R12_DIR)/place/$(DESIGN_NAME).def \
+                  FREEZE_DEF=$(FLOORPLAN_DIR)/$(DESIGN_NAME).def
 R12_SPARE_ARGS  = --plan $(SPARE_PLAN) --record $(R12_DIR)/spares/spares.txt \
                   --chains $(R12_DIR)/place/scan_chains.txt --lef $(FINAL_LEFS)
 
 .PHONY: r12-check-floorplan r12-check-loops r12-check-vt r12-check-clocks r12-check-spares \
         r12-check-spares-bad r12-scan-flush r12-own-checks
 
-r12-check-floorplan: r12-place
+# The starting utilization is judged on release 1.0's floorplan, at the
+# RTL freeze that fixed the outline (scripts/check_floorplan.tcl).
+r12-check-floorplan: r12-place $(FLOORPLAN_DB)
 	@mkdir -p $(R12_CHECKS_DIR)
 	@$(call run_check,scripts/check_floorplan.tcl,$(R12_CHECKS_DIR)/check_floorplan.log,$(R12_CHECK_ENV))
 

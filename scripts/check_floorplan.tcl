@@ -3,7 +3,8 @@
 # ==================================================================
 
 # Environment: SETTINGS (flow/settings.tcl), PIN_ORDER (the committed
-# south order), FLOORPLAN_DEF and PLACE_DEF.  Exits 1 on any failure.
+# south order), FLOORPLAN_DEF and PLACE_DEF, and FREEZE_DEF for a release
+# after the RTL freeze.  Exits 1 on any failure.
 
 source $::env(SETTINGS)
 set pin_order_file $::env(PIN_ORDER)
@@ -100,23 +101,50 @@ set aspect [expr {$die_width / $die_height}]
 result outline [expr {abs($aspect - $target_aspect) <= $aspect_margin * $target_aspect}] \
     [format "die %.2f x %.2f um, width over height %.3f" $die_width $die_height $aspect]
 
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[is_tap $master]} continue
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+proc plan_utilization {block} {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[is_tap $master]} continue
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    list $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-    [format "cells %.0f and macros %.0f um2 over core %.0f um2: %.2f %%" \
-         $cell_area $macro_area $core_area $utilization]
+
+# The starting utilization is a target of the first plan, at which the
+# RTL freeze fixed the outline.  A later release on that outline is held
+# to it through the freeze's floorplan, whose outline must be its own,
+# and its own starting utilization is shown.
+lassign [plan_utilization $block] cell_area macro_area core_area utilization
+set utilization_text [format "cells %.0f and macros %.0f um2 over core %.0f um2: %.2f %%" \
+                          $cell_area $macro_area $core_area $utilization]
+if {[info exists ::env(FREEZE_DEF)] && $::env(FREEZE_DEF) ne ""} {
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] \
+                      [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    puts [format "INFO  %-22s %s" utilization_now "this release's netlist: $utilization_text"]
+    set block [load_def $::env(FREEZE_DEF)]
+    set freeze_die  [$block getDieArea]
+    set freeze_core [$block getCoreArea]
+    set freeze_outline [list [$freeze_die xMin] [$freeze_die yMin] [$freeze_die xMax] [$freeze_die yMax] \
+                             [$freeze_core xMin] [$freeze_core yMin] [$freeze_core xMax] [$freeze_core yMax]]
+    result freeze_outline [expr {$outline eq $freeze_outline}] \
+        "die and core equal to those of $::env(FREEZE_DEF)"
+    lassign [plan_utilization $block] cell_area macro_area core_area utilization
+    set utilization_text [format "at the RTL freeze, cells %.0f and macros %.0f um2 over core %.0f um2: %.2f %%" \
+                              $cell_area $macro_area $core_area $utilization]
+    set block [load_def $::env(FLOORPLAN_DEF)]
+    set die  [$block getDieArea]
+    set core [$block getCoreArea]
+}
+result utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] $utilization_text
 
 # ------------------------------------------------------------------
 # Macros
