@@ -140,7 +140,9 @@ The checks below are the project's own, for targets that the sign-off
 command does not measure. Each was seen to fail on the bad input kept under
 ``tests/cases/``, or on release 1.0 where the table says so. On release
 1.1, ``make eco1-signoff`` runs the floorplan, loop, Vt, clock, scan flush
-and reset checks on the ECO's layout and patched RTL.
+and reset checks on the ECO's layout and patched RTL. On release 1.2,
+``make r12-signoff`` runs them on the new layout, with the LMS update check
+and the spare check.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -160,6 +162,12 @@ Check                           Content                                         
 ``lms-check``                   release 1.1's LMS update against the model for      ``make eco1-signoff``,
                                 every stored residual, decision, delay and step     ``make lms-check-bad``
                                 size, at 16 and 8 states
+``r12-check-spares``            release 1.2's spares against their plan: count of   ``make r12-signoff``,
+                                each kind, largest distance from a logic cell to    ``make ci-spares``
+                                a spare of each kind, inputs tied, outputs open,
+                                no spare in a chain, none moved, resized or
+                                removed since the spare stage; six altered
+                                layouts must each fail on their own item
 ``eco1-except``                 the frozen exceptions of the ECO's configuration    ``make eco1-signoff``
                                 equal those that the ECO wrote
 ``exact-release10``             the exact run on release 1.0's RTL and model must   ``make exact-release10``
