@@ -224,6 +224,11 @@ endpoint again without them (run record R07).
   together at one phase, and leaves single resets to the testbench.
 - The scan flush is a zero-delay run. Shift-mode timing is left to the
   sign-off's timing check.
+- The spare check compares release 1.2's spares with the record that the
+  spare stage wrote in the same build, so it sees what later stages did to
+  them but not a fault of the spare stage itself beyond the plan's counts,
+  ties and spread. It reads the layout's connections and places only and
+  does not simulate the spares.
 - A spurious bit word or ring byte at the first two edges of the power-up
   reset would not be seen, because the monitors start judging once the
   first reset has acted.

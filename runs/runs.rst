@@ -31,6 +31,9 @@ R14  8e75c87    sign-off FAIL  +16.1     0         +4.4       0         0    16,
 R15  d7c2a81    sign-off PASS  +16.1     0         +4.4       0         0    16,863 um2  ``r14_release11_signoff.rst``
 R16  ecb260b    sign-off PASS  +86.7     0         +10.2      0         0    16,400 um2  ``r14_release11_signoff.rst``
 R17  7f9ad43    sign-off PASS  +16.1     0         +4.4       0         0    16,863 um2  ``r17_repeat_and_drc_windows.rst``
+R18  8ed2603+   sign-off FAIL  +105.2    0         +11.4      0         0    17,013 um2  ``r18_release12_signoff.rst``
+R19  8ed2603    sign-off PASS  +105.2    0         +11.4      0         0    17,013 um2  ``r18_release12_signoff.rst``
+R20  f429587    sign-off PASS  +105.2    0         +11.4      0         0    17,013 um2  ``r18_release12_signoff.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -48,7 +51,14 @@ through a simulator fault that the testbench of R15 works round, and R15
 signed off release 1.1. R16 signed off release 1.0 again from a clean checkout of
 the later make files, with R09's figures. R17 repeated release 1.1's target on a
 machine with no earlier results, with R15's figures, and drew four more
-sets of DRC windows on each release's layout.
+sets of DRC windows on each release's layout. R18 to R20 ran ``make
+r12-signoff`` on release 1.2, the new base layer with spare cells: R18 in
+the working folder, which failed ``record`` for want of recorded figures and
+the floorplan check on the starting utilization, R19 from a clean checkout
+of the same commit, which signed off with the same floorplan check failing,
+and R20 from a clean checkout after that check's change, which signed off
+release 1.2 with every own check passing. ``signoff.csv`` holds R20's
+figures as rows ``stcd_r12``.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off

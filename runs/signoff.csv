@@ -33,3 +33,20 @@ stcd_eco1,setup_slack_ns,0.016111
 stcd_eco1,synth_cells,59340
 stcd_eco1,timed_endpoints,45592
 stcd_eco1,wire_length_um,451507
+stcd_r12,bench_capacity_mbps,425.34
+stcd_r12,bench_steps_per_cycle,1.0004
+stcd_r12,bench_traffic_end_ns,27132.1
+stcd_r12,bench_traffic_start_ns,6455.2
+stcd_r12,cell_area_um2,9990.61
+stcd_r12,core_area_um2,28407.7
+stcd_r12,die_area_um2,29914.2
+stcd_r12,excepted_endpoints,3014
+stcd_r12,exceptions,15
+stcd_r12,hold_slack_ns,0.011398
+stcd_r12,max_delays_ns,31.176
+stcd_r12,period_ns,1.176
+stcd_r12,power_mw,64.0229
+stcd_r12,setup_slack_ns,0.105229
+stcd_r12,synth_cells,59340
+stcd_r12,timed_endpoints,45592
+stcd_r12,wire_length_um,445988
