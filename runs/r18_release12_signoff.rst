@@ -264,11 +264,35 @@ The check now judges it on the freeze's floorplan (52.84%), prints the
 release's own figure, and requires the release's die and core to equal the
 freeze's. A freeze floorplan with a die 4.32 um wider failed that item.
 
-8 Not run
+8 More DRC windows and the boundary
+===================================
+
+The sign-off's DRC deck runs on 66 of the die's 330 windows a draw. The drc
+check alone was run four more times on R18's layout, which R20 rebuilt with
+the same DEF, with seeds 2 to 5 (``signoff run signoff/stcd_r12.toml --only
+drc --seed N -j 3``, each in a folder of its own). Every draw passed with no
+violation.
+
+====  ===========  ====================  ==========
+Seed  Violations   Stock-rule markers    Time
+====  ===========  ====================  ==========
+2     0            42,052                44 min
+3     0            40,805                42 min
+4     0            41,906                44 min
+5     0            39,885                44 min
+====  ===========  ====================  ==========
+
+The stock-rule markers lie in rules that the kit's own blocks break too,
+which the sign-off does not judge. Windows that no draw reached are
+unchecked, and the share covered by the five draws is not known.
+
+The RAM placements and the whole PINS section of the final DEF are
+identical to release 1.0's final DEF (``diff`` of those lines), beside the
+frozen check's ports, pins, pin order and outline.
+
+9 Not run
 =========
 
-- The sign-off's DRC deck ran on its default draw of 66 of the 330 windows.
-  No other draw was run on release 1.2.
 - Power, IR drop and RAM paths rest on the RAMs' typical-only views, as in
   every release.
 - The hold-class report of release 1.1 (R15) was not made, so its hold
