@@ -12,6 +12,7 @@ include tools/checks.mk
 include flow/own_checks.mk
 include flow/eco1.mk
 include flow/r12.mk
+include flow/g950.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
