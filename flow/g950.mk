@@ -37,15 +37,39 @@ g950-sdc:
 
 # The committed file must equal a fresh copy, and differ from the
 # release's in the header and the period line alone.
+# $(call g950_sdc_compare,CANDIDATE): sets status
+define g950_sdc_compare
+mkdir -p $(G950_DIR); \
+$(call g950_sdc,$(G950_DIR)/fresh.sdc); \
+status=0; \
+if ! cmp -s $(G950_DIR)/fresh.sdc $(1); then \
+    diff $(G950_DIR)/fresh.sdc $(1) | head -6; echo "g950-sdc-check: FAIL, $(1) is not the generated copy"; status=1; \
+elif diff $(SDC_RELEASE) $(1) | grep '^[<>]' | grep -vE '^[<>] # (stcd_func|stcd_g950_func|Generated|\(core period)' \
+        | grep -vE '^[<>] set core_period ($(RELEASE_PERIOD_PS)|$(G950_PERIOD_PS))$$' | grep -q .; then \
+    echo "g950-sdc-check: FAIL, other lines than the period differ"; status=1; \
+else echo "g950-sdc-check: PASS, $(1) is the generated copy and differs in the period alone"; fi
+endef
+
 g950-sdc-check:
-	@mkdir -p $(G950_DIR)
-	@$(call g950_sdc,$(G950_DIR)/fresh.sdc)
-	@cmp -s $(G950_DIR)/fresh.sdc $(G950_SDC) \
-	    || { diff $(G950_DIR)/fresh.sdc $(G950_SDC) | head; echo "g950-sdc-check: FAIL, $(G950_SDC) is not the generated copy"; exit 1; }
-	@diff $(SDC_RELEASE) $(G950_SDC) | grep '^[<>]' | grep -vE '^[<>] # (stcd_func|stcd_g950_func|Generated|\(core period)' \
-	    | grep -vE '^[<>] set core_period ($(RELEASE_PERIOD_PS)|$(G950_PERIOD_PS))$$' \
-	    | { ! grep . ; } || { echo "g950-sdc-check: FAIL, other lines differ"; exit 1; }
-	@echo "g950-sdc-check: PASS, $(G950_SDC) is the generated copy and differs in the period alone"
+	@$(call g950_sdc_compare,$(G950_SDC)); exit $$status
+
+# Each edit spoils a copy of the committed file in one way, and the
+# check must fail on every copy.
+G950_SDC_BAD_EDITS := $(sort $(wildcard tests/cases/g950_sdc_bad/*.sed))
+
+.PHONY: g950-sdc-check-bad
+g950-sdc-check-bad:
+	@test -n "$(G950_SDC_BAD_EDITS)" || { echo "g950-sdc-check-bad: no edits in tests/cases/g950_sdc_bad"; exit 1; }
+	@mkdir -p $(G950_DIR)/sdc_bad
+	@missed=0; \
+	for edit in $(G950_SDC_BAD_EDITS); do \
+	    bad=$(G950_DIR)/sdc_bad/$$(basename $$edit .sed).sdc; \
+	    sed -f $$edit $(G950_SDC) > $$bad; \
+	    if cmp -s $(G950_SDC) $$bad; then echo "g950-sdc-check-bad: $$edit changed nothing"; exit 1; fi; \
+	    $(call g950_sdc_compare,$$bad) > $$bad.log 2>&1; \
+	    if [ $$status -ne 0 ] && grep -q "FAIL" $$bad.log; then echo "g950-sdc-check-bad: $$edit found"; \
+	    else echo "g950-sdc-check-bad: $$edit missed"; missed=1; fi; \
+	done; exit $$missed
 
 # ------------------------------------------------------------------
 # Release 1.2's layout at the grade's constraints
@@ -177,3 +201,151 @@ g950-finish: g950-synth $(G950_SETTINGS)
 # GDS, views and the netlist and parasitics beside them
 g950: g950-synth $(G950_SETTINGS)
 	@$(G950_MAKE) views
+
+# The hand-off set of the grade (make handoff RELEASE=1.3) takes the
+# final layout that make g950 built.
+$(G950_FINAL_DB) $(G950_GDS) $(G950_VIEWS):
+	@test -s $@ || { echo "Grade: no $@, run make g950"; exit 1; }
+
+# Hold buffers by stage and class
+.PHONY: g950-hold-classes
+g950-hold-classes: g950-synth $(G950_SETTINGS)
+	@$(G950_MAKE) hold-classes
+
+# Pictures: the routed layout and its floorplan by unit
+G950_PICTURE           ?= doc/layout_g950.png
+G950_FLOORPLAN_PICTURE ?= doc/floorplan_g950.png
+
+.PHONY: g950-picture
+g950-picture: g950-synth $(G950_SETTINGS)
+	@$(G950_MAKE) picture PICTURE=$(CURDIR)/$(G950_PICTURE) FLOORPLAN_PICTURE=$(CURDIR)/$(G950_FLOORPLAN_PICTURE)
+
+# ------------------------------------------------------------------
+# The grade's RTL against release 1.1's
+# ------------------------------------------------------------------
+
+# With no patch of its own, the grade's sources are release 1.1's patched
+# copy file by file; the design description differs in the clock's
+# period, the functional constraints and release 1.1's bench runs.
+.PHONY: g950-rtl-same
+g950-rtl-same: $(G950_DESIGN)
+	@if [ -s $(G950_PATCH) ]; then echo "g950-rtl-same: $(G950_PATCH) stands, run the equivalence check"; exit 1; fi
+	@diff -r -x design.json $(ECO1_SRC_DIR) $(G950_SRC_DIR) > $(G950_DIR)/rtl_same.log 2>&1 \
+	    && echo "g950-rtl-same: PASS, $(G950_SRC_DIR) holds release 1.1's patched sources unchanged" \
+	    || { head $(G950_DIR)/rtl_same.log; echo "g950-rtl-same: FAIL"; exit 1; }
+
+# ------------------------------------------------------------------
+# Own checks on the grade's layout
+# ------------------------------------------------------------------
+
+# The release's checks, each pointed at the grade's databases and
+# constraints: the state-loop check reads the period from the grade's
+# functional constraints.
+G950_CHECKS_DIR := $(G950_DIR)/checks
+G950_FINAL_ENV  := LEF_FILES="$(FINAL_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
+                   DESIGN=$(G950_FINAL_DIR)/$(DESIGN_NAME).def SPEF=$(G950_FINAL_DIR)/$(DESIGN_NAME).spef \
+                   TOP=$(DESIGN_NAME) SDC=$(G950_SDC)
+G950_CHECK_ENV  := SETTINGS=flow/settings.tcl PIN_ORDER=flow/pin_order.txt \
+                   FLOORPLAN_DEF=$(G950_DIR)/floorplan/$(DESIGN_NAME).def \
+                   PLACE_DEF=$(G950_DIR)/place/$(DESIGN_NAME).def \
+                   FREEZE_DEF=$(FLOORPLAN_DIR)/$(DESIGN_NAME).def
+G950_SPARE_ARGS  = --plan $(SPARE_PLAN) --record $(G950_DIR)/spares/spares.txt \
+                   --chains $(G950_DIR)/place/scan_chains.txt --lef $(FINAL_LEFS)
+
+.PHONY: g950-check-floorplan g950-check-loops g950-check-vt g950-check-clocks g950-check-spares \
+        g950-check-spares-bad g950-scan-flush g950-reset-xcheck g950-lms-check g950-own-checks
+
+g950-check-floorplan: g950-place $(FLOORPLAN_DB)
+	@mkdir -p $(G950_CHECKS_DIR)
+	@$(call run_check,scripts/check_floorplan.tcl,$(G950_CHECKS_DIR)/check_floorplan.log,$(G950_CHECK_ENV))
+
+g950-check-loops: g950-finish
+	@mkdir -p $(G950_CHECKS_DIR)
+	@$(call run_check,scripts/loop_slack.tcl,$(G950_CHECKS_DIR)/loop_slack.log,$(G950_FINAL_ENV) \
+	    STATE_REGISTERS='$(STATE_REGISTERS)' LOOP_FROM='$(LOOP_FROM)')
+
+g950-check-vt: g950-finish
+	@mkdir -p $(G950_CHECKS_DIR)
+	@$(call run_check,scripts/vt_mix.tcl,$(G950_CHECKS_DIR)/vt_mix.log,$(G950_FINAL_ENV))
+
+g950-check-clocks: g950-finish
+	@mkdir -p $(G950_CHECKS_DIR)
+	@$(call run_check,scripts/clock_report.tcl,$(G950_CHECKS_DIR)/clock_report.log,$(G950_FINAL_ENV))
+
+g950-check-spares: g950-finish
+	@mkdir -p $(G950_CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/spare_check.py $(G950_SPARE_ARGS) --def $(G950_FINAL_DIR)/$(DESIGN_NAME).def \
+	    > $(G950_CHECKS_DIR)/spare_check.log 2>&1; status=$$?; \
+	    grep -E "^(spare_[a-z_]+|CHECK spares):" $(G950_CHECKS_DIR)/spare_check.log; exit $$status
+
+g950-check-spares-bad: g950-finish
+	@mkdir -p $(G950_CHECKS_DIR)
+	@$(PYTHON_EXE) scripts/spare_check_bad.py --cases $(SPARE_BAD_CASES) $(G950_SPARE_ARGS) \
+	    --def $(G950_FINAL_DIR)/$(DESIGN_NAME).def --work $(G950_CHECKS_DIR)/spare_check_bad \
+	    > $(G950_CHECKS_DIR)/spare_check_bad.log 2>&1; status=$$?; \
+	    grep -E "^[a-z_]+: (PASS|FAIL)|^CHECK" $(G950_CHECKS_DIR)/spare_check_bad.log; exit $$status
+
+g950-scan-flush: g950-finish
+	@$(MAKE) --no-print-directory scan-flush NETLIST=$(G950_FINAL_DIR)/$(DESIGN_NAME).v \
+	    SCAN_CHAIN_FILE=$(G950_DIR)/place/scan_chains.txt SCAN_FLUSH_DIR=$(G950_DIR)/scan_flush
+
+g950-reset-xcheck: $(G950_DESIGN)
+	@$(MAKE) --no-print-directory reset-xcheck DESIGN_JSON=$(G950_DESIGN) \
+	    RESET_XCHECK_DIR=$(G950_DIR)/reset_xcheck
+
+# The LMS update check of release 1.1 on the grade's copy of the update
+G950_LMS_DIR := $(G950_DIR)/lms_check
+G950_LMS_RTL  = $(G950_SRC_DIR)/rtl/stcd_pkg.sv $(G950_SRC_DIR)/model/stcd_model_pkg.sv \
+                $(G950_SRC_DIR)/rtl/stcd_lms.sv $(LMS_CHECK_TB)
+
+g950-lms-check: $(G950_DESIGN)
+	@mkdir -p $(G950_LMS_DIR)
+	@for states in 16 8; do \
+	    $(call sim_check,stcd_lms_check_tb,$(G950_LMS_RTL),$(G950_LMS_DIR)/states$$states.log,-G STATES=$$states); \
+	    status=$$?; grep "^LMS check:" $(G950_LMS_DIR)/states$$states.log; \
+	    [ $$status -eq 0 ] && grep -q "^LMS CHECK PASS" $(G950_LMS_DIR)/states$$states.log \
+	        || { echo "LMS check: FAIL at $$states states"; exit 1; }; \
+	done
+
+g950-own-checks: g950-check-floorplan g950-check-loops g950-check-vt g950-check-clocks g950-check-spares \
+                 g950-check-spares-bad
+	@$(MAKE) --no-print-directory g950-scan-flush
+	@$(MAKE) --no-print-directory g950-reset-xcheck
+	@$(MAKE) --no-print-directory g950-lms-check
+
+# ------------------------------------------------------------------
+# Exact run of the grade
+# ------------------------------------------------------------------
+
+# The long exact run of release 1.1 (flow/eco1.mk) on the grade's copy,
+# with the bench at the grade's period
+G950_SIM_LIST = $(addprefix $(G950_SRC_DIR)/,$(shell grep -v '^//' $(G950_SRC_DIR)/tb/sim.f 2>/dev/null))
+
+.PHONY: g950-exact-long
+g950-exact-long: $(G950_DESIGN)
+	@echo "Exact run, long form, the grade"
+	@$(call exact_run,long_g950,$(G950_SIM_LIST),+test=exact +sets=256 +step_high=7 +period_ns=$(G950_PERIOD_NS)); \
+	    if grep -q "^BENCH PASS" $(EXACT_DIR)/long_g950.run.log \
+	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/long_g950.run.log; then \
+	        echo "Exact run: PASS on the grade"; \
+	    else echo "Exact run: FAIL on the grade"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Sign-off of the grade
+# ------------------------------------------------------------------
+
+G950_SIGNOFF_CONFIG := signoff/stcd_g950.toml
+
+.PHONY: g950-test g950-signoff
+
+# The landing test of the grade's copy: its design description and
+# testbench runs at the grade's period
+g950-test: $(G950_DESIGN)
+	signoff run $(G950_SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/g950-test
+
+# Release 1.0's layout, the frozen check's start, and the grade from a
+# clean checkout, the sign-off command on the grade's configuration, then
+# the own checks on its layout, whatever the command's verdict
+g950-signoff: finish g950
+	signoff run $(G950_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/g950; status=$$?; \
+	    $(MAKE) --no-print-directory g950-own-checks || status=1; exit $$status

@@ -8,9 +8,12 @@
 # -o with the full path of the final database (build/final/stcd.odb).
 
 # RELEASE=1.1 collects the layout of ECO 1 (flow/eco1.mk) in place of
-# release 1.0's, into a folder of its own, and RELEASE=1.2 the new layout
-# of flow/r12.mk, with the map of its spare cells.
+# release 1.0's, into a folder of its own, RELEASE=1.2 the new layout
+# of flow/r12.mk, with the map of its spare cells, and RELEASE=1.3 the
+# 950 MHz grade of flow/g950.mk, with its spare map and its functional
+# constraints.
 RELEASE ?= 1.0
+HANDOFF_SDC_FUNC := $(SDC_FUNC)
 
 ifeq ($(RELEASE),1.0)
 HANDOFF_DIR            ?= $(BUILD)/handoff
@@ -36,8 +39,19 @@ HANDOFF_GDS_SOURCE     := $(R12_GDS)
 HANDOFF_VIEWS_DIR      := $(R12_VIEWS_DIR)
 HANDOFF_VIEWS_SOURCE   := $(R12_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r12/report.json
+HANDOFF_SPARE_ARGS      = $(R12_SPARE_ARGS)
+else ifeq ($(RELEASE),1.3)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.3
+HANDOFF_FINAL_DB       := $(G950_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(G950_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(G950_GDS)
+HANDOFF_VIEWS_DIR      := $(G950_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(G950_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/g950/report.json
+HANDOFF_SPARE_ARGS      = $(G950_SPARE_ARGS)
+HANDOFF_SDC_FUNC       := $(G950_SDC)
 else
-$(error RELEASE is 1.0, 1.1 or 1.2, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
@@ -100,7 +114,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
 
-ifeq ($(RELEASE),1.2)
+ifneq ($(filter 1.2 1.3,$(RELEASE)),)
 HANDOFF_SPARES := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 HANDOFF_FILES  += $(HANDOFF_SPARES)
 
@@ -108,7 +122,7 @@ HANDOFF_FILES  += $(HANDOFF_SPARES)
 # only if the check passes.
 $(HANDOFF_SPARES): $(HANDOFF_FINAL_DB) scripts/spare_check.py $(SPARE_PLAN)
 	@mkdir -p $(@D)/logs
-	@$(PYTHON_EXE) scripts/spare_check.py $(R12_SPARE_ARGS) --def $(R12_FINAL_DIR)/$(DESIGN_NAME).def \
+	@$(PYTHON_EXE) scripts/spare_check.py $(HANDOFF_SPARE_ARGS) --def $(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).def \
 	    --map $@ > $(@D)/logs/spare_map.txt 2>&1 \
 	    || { grep -E "^(spare_[a-z_]+|CHECK spares|Map):" $(@D)/logs/spare_map.txt; rm -f $@; exit 1; }
 	@grep "^Map:" $(@D)/logs/spare_map.txt
@@ -170,8 +184,8 @@ define write_handoff_sdc
     || { tail -5 $(HANDOFF_DIR)/logs/write_$(notdir $@).log; rm -f $@; exit 1; }
 endef
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc: $(SDC_FUNC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sdc.tcl $(HANDOFF_LIB_STAMP)
-	$(call write_handoff_sdc,$(SDC_FUNC))
+$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc: $(HANDOFF_SDC_FUNC) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sdc.tcl $(HANDOFF_LIB_STAMP)
+	$(call write_handoff_sdc,$(HANDOFF_SDC_FUNC))
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT) $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sdc.tcl $(HANDOFF_LIB_STAMP)
 	$(call write_handoff_sdc,$(SDC_SHIFT))
