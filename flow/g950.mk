@@ -234,6 +234,19 @@ g950-rtl-same: $(G950_DESIGN)
 	    && echo "g950-rtl-same: PASS, $(G950_SRC_DIR) holds release 1.1's patched sources unchanged" \
 	    || { head $(G950_DIR)/rtl_same.log; echo "g950-rtl-same: FAIL"; exit 1; }
 
+# The same comparison on a copy of the grade's sources with one line of
+# the LMS update added, which must fail.
+.PHONY: g950-rtl-same-bad
+g950-rtl-same-bad: $(G950_DESIGN)
+	@rm -rf $(G950_DIR)/src_bad
+	@cp -a $(G950_SRC_DIR) $(G950_DIR)/src_bad
+	@sed -i '$$a // altered copy for the comparison check' $(G950_DIR)/src_bad/rtl/stcd_lms.sv
+	@! cmp -s $(G950_SRC_DIR)/rtl/stcd_lms.sv $(G950_DIR)/src_bad/rtl/stcd_lms.sv \
+	    || { echo "g950-rtl-same-bad: the edit changed nothing"; exit 1; }
+	@if diff -r -x design.json $(ECO1_SRC_DIR) $(G950_DIR)/src_bad > /dev/null 2>&1; then \
+	    echo "g950-rtl-same-bad: the altered copy was missed"; exit 1; \
+	else echo "g950-rtl-same-bad: the altered copy was found"; fi
+
 # ------------------------------------------------------------------
 # Own checks on the grade's layout
 # ------------------------------------------------------------------
@@ -329,6 +342,19 @@ g950-exact-long: $(G950_DESIGN)
 	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/long_g950.run.log; then \
 	        echo "Exact run: PASS on the grade"; \
 	    else echo "Exact run: FAIL on the grade"; exit 1; fi
+
+# The short exact run (240 frames, the sign-off's list of the patched
+# bench) on release 1.1's copy at release 1.1's period.  Release 1.1's and
+# 1.2's design descriptions are the release's (flow/eco1.mk), whose bench
+# list has no exact run, so their sign-offs did not run it.
+.PHONY: exact-release11
+exact-release11: $(ECO1_DESIGN)
+	@echo "Exact run, short form, release 1.1 at 1.176 ns"
+	@$(call exact_run,short11,$(ECO1_SIM_LIST),+test=exact +period_ns=1.176); \
+	    if grep -q "^BENCH PASS" $(EXACT_DIR)/short11.run.log \
+	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/short11.run.log; then \
+	        echo "Exact run: PASS on release 1.1"; \
+	    else echo "Exact run: FAIL on release 1.1"; exit 1; fi
 
 # ------------------------------------------------------------------
 # Sign-off of the grade

@@ -3,13 +3,15 @@
 # ==================================================================
 
 # Environment: VIEWS and FINAL (build folders), OUT (scratch folder),
-# RUN (name of the run).  Run with tclsh from the project's root.
+# RUN (name of the run), and optionally FUNC_SDC.  Run with tclsh from the project's root.
 
 package require json
 
 set design   stcd
 set settings flow/settings.tcl
-set modes    {func constraints/stcd_func.sdc shift constraints/stcd_shift.sdc}
+# FUNC_SDC names other functional constraints, such as a speed grade's.
+set modes    [list func [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/stcd_func.sdc"}] \
+                  shift constraints/stcd_shift.sdc]
 set threads  2
 
 # ------------------------------------------------------------------
