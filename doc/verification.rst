@@ -89,7 +89,13 @@ The exact check was run on both releases with the same frames (run record
 R10). The following table gives the frames that decoded with any wrong bit.
 The long form of ``exact`` (``make exact-long``) has 256 sets at step sizes 6
 and 7 only, 4,096 frames, and runs outside the sign-off because it takes
-about 100 s.
+about 100 s. The short form runs on release 1.1 by ``make exact-release11``
+(240 frames, none wrong). Release 1.1's and 1.2's sign-offs did not run it:
+their design description is the release's (``flow/eco1.mk`` reads the
+unpatched ``design.json``), whose bench list has two ``saturated`` runs and
+no ``exact``, so the patch's change to that list never reached them. The
+950 MHz grade's description applies that change, and its sign-off runs
+``exact`` at 1.052 ns on release 1.1's sources (R22, R23).
 
 ====================================  ===========================  ===========================
 Run                                   Release 1.0                  Release 1.1
@@ -142,7 +148,10 @@ command does not measure. Each was seen to fail on the bad input kept under
 1.1, ``make eco1-signoff`` runs the floorplan, loop, Vt, clock, scan flush
 and reset checks on the ECO's layout and patched RTL. On release 1.2,
 ``make r12-signoff`` runs them on the new layout, with the LMS update check
-and the spare check.
+and the spare check. On the 950 MHz grade, ``make g950-signoff`` runs the
+same checks on the grade's layout and copy, the state-loop, Vt and clock
+checks with the grade's constraints, so that the loop check reads its
+period of 1.052 ns.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -168,6 +177,14 @@ Check                           Content                                         
                                 no spare in a chain, none moved, resized or
                                 removed since the spare stage; six altered
                                 layouts must each fail on their own item
+``g950-sdc-check``              the grade's functional constraints equal a fresh    ``make g950-sdc-check``,
+                                copy generated from the release's, which differs    ``make g950-sdc-check-bad``
+                                in the core period alone; four altered copies
+                                must each fail
+``g950-rtl-same``               the grade's sources equal release 1.1's patched     ``.ci/run``,
+                                copy file by file (the grade has no patch)          ``make g950-rtl-same-bad``
+``exact-release11``             the exact run, 240 frames, on release 1.1's copy    ``make exact-release11``
+                                at 1.176 ns
 ``eco1-except``                 the frozen exceptions of the ECO's configuration    ``make eco1-signoff``
                                 equal those that the ECO wrote
 ``exact-release10``             the exact run on release 1.0's RTL and model must   ``make exact-release10``
@@ -240,5 +257,15 @@ endpoint again without them (run record R07).
   sequential libraries whose clock gate arc has no condition on SE, as in
   the sign-off, because OpenSTA leaves every gated register untimed in that
   mode otherwise.
+- Release 1.1's and 1.2's design descriptions (``flow/eco1.mk``) are the
+  release's with paths moved, so the patch's change to the bench list (one
+  ``saturated`` run, and ``exact``) never reached their sign-offs; those ran
+  the release's twelve runs. The exact run on release 1.1 stands in
+  ``make exact-release11`` and ``make exact-long``. The grade's description
+  applies the change.
+- ``g950-rtl-same`` compares files and is no equivalence proof; it serves
+  only while the grade has no patch of its own, and fails if one stands.
+  It was seen to fail on a copy with one line added to the LMS update
+  (``make g950-rtl-same-bad``), not on a patch.
 - The global-route stage adds about eight hold buffers for each endpoint
   that it repairs (1,032 for 126 endpoints in R08), which was not traced.

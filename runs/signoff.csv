@@ -33,6 +33,23 @@ stcd_eco1,setup_slack_ns,0.016111
 stcd_eco1,synth_cells,59340
 stcd_eco1,timed_endpoints,45592
 stcd_eco1,wire_length_um,451507
+stcd_g950,bench_capacity_mbps,475.48
+stcd_g950,bench_steps_per_cycle,1.0004
+stcd_g950,bench_traffic_end_ns,24951.9
+stcd_g950,bench_traffic_start_ns,6455.2
+stcd_g950,cell_area_um2,10131.7
+stcd_g950,core_area_um2,28407.7
+stcd_g950,die_area_um2,29914.2
+stcd_g950,excepted_endpoints,3014
+stcd_g950,exceptions,15
+stcd_g950,hold_slack_ns,0.01047
+stcd_g950,max_delays_ns,31.052
+stcd_g950,period_ns,1.052
+stcd_g950,power_mw,70.9377
+stcd_g950,setup_slack_ns,0.092253
+stcd_g950,synth_cells,59609
+stcd_g950,timed_endpoints,45592
+stcd_g950,wire_length_um,444920
 stcd_r12,bench_capacity_mbps,425.34
 stcd_r12,bench_steps_per_cycle,1.0004
 stcd_r12,bench_traffic_end_ns,27132.1
