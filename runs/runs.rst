@@ -37,6 +37,7 @@ R20  f429587    sign-off PASS  +105.2    0         +11.4      0         0    17,
 R21  fd512b5    timing only    -23.1     -244.2    --         --        --   --          ``r21_g950_signoff.rst``
 R22  428a641+   sign-off FAIL  +92.3     0         +10.5      0         0    17,154 um2  ``r21_g950_signoff.rst``
 R23  428a641    sign-off PASS  +92.3     0         +10.5      0         0    17,154 um2  ``r21_g950_signoff.rst``
+R24  063d745    sign-off PASS  +92.3     0         +10.5      0         0    17,154 um2  ``r21_g950_signoff.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -65,7 +66,8 @@ figures as rows ``stcd_r12``. R21 to R23 are the 950 MHz grade (release
 1.3): R21 timed release 1.2's final layout at the grade's 1.052 ns with no
 new layout, R22 ran ``make g950-signoff`` in the working folder without
 ``--record`` and failed ``record`` alone, and R23 ran it from a clean
-checkout with ``--record``, whose figures are the rows ``stcd_g950``. The
+checkout with ``--record``, whose figures are the rows ``stcd_g950``; R24
+repeated R23 on a later commit with the same layout and figures. The
 WNS of R21 is at 1.052 ns; every later grade figure is too.
 
 The area is the synthesized cell area for R01, the placer's design area
