@@ -33,6 +33,10 @@ endef
 # flow/settings.tcl
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
+# Release 1.4's settings that only this router knows, read after the
+# release's own (flow/r14.mk)
+R14_LAYOUT_HOOKS := tools/r14_hooks.tcl
+
 # $(call run_layout,STAGE,RESULTS,ENVIRONMENT), where ENVIRONMENT holds
 # NAME=value words for flow/run_stage.tcl.
 define run_layout
