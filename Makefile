@@ -13,6 +13,7 @@ include flow/own_checks.mk
 include flow/eco1.mk
 include flow/r12.mk
 include flow/g950.mk
+include flow/r14.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml

@@ -11,7 +11,8 @@
 # release 1.0's, into a folder of its own, RELEASE=1.2 the new layout
 # of flow/r12.mk, with the map of its spare cells, and RELEASE=1.3 the
 # 950 MHz grade of flow/g950.mk, with its spare map and its functional
-# constraints.
+# constraints, and RELEASE=1.4 the power and hold recovery of flow/r14.mk,
+# with release 1.2's spare map.
 RELEASE ?= 1.0
 HANDOFF_SDC_FUNC := $(SDC_FUNC)
 
@@ -50,8 +51,17 @@ HANDOFF_VIEWS_SOURCE   := $(G950_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/g950/report.json
 HANDOFF_SPARE_ARGS      = $(G950_SPARE_ARGS)
 HANDOFF_SDC_FUNC       := $(G950_SDC)
+else ifeq ($(RELEASE),1.4)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.4
+HANDOFF_FINAL_DB       := $(R14_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R14_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R14_GDS)
+HANDOFF_VIEWS_DIR      := $(R14_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R14_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r14/report.json
+HANDOFF_SPARE_ARGS      = $(R12_SPARE_ARGS)
 else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(RELEASE))
+$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
@@ -114,7 +124,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
 
-ifneq ($(filter 1.2 1.3,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4,$(RELEASE)),)
 HANDOFF_SPARES := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 HANDOFF_FILES  += $(HANDOFF_SPARES)
 
