@@ -151,7 +151,9 @@ and reset checks on the ECO's layout and patched RTL. On release 1.2,
 and the spare check. On the 950 MHz grade, ``make g950-signoff`` runs the
 same checks on the grade's layout and copy, the state-loop, Vt and clock
 checks with the grade's constraints, so that the loop check reads its
-period of 1.052 ns.
+period of 1.052 ns. On release 1.4, ``make r14-signoff`` runs release 1.2's
+checks on the new layout and three of its own: the hold-buffer budget,
+the setup margin at SS and the RAM places.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -183,6 +185,19 @@ Check                           Content                                         
                                 must each fail
 ``g950-rtl-same``               the grade's sources equal release 1.1's patched     ``.ci/run``,
                                 copy file by file (the grade has no patch)          ``make g950-rtl-same-bad``
+``r14-check-hold-buffers``      at most 1,000 hold buffers in release 1.4's final   ``make r14-signoff``,
+                                layout, counted by class by the hold-class report;  ``make r14-check-hold-``
+                                fails on release 1.2's report (1,956) and on a      ``buffers-bad`` (CI)
+                                report it cannot read in full
+``r14-check-setup``             worst setup slack at SS of release 1.4's final      ``make r14-signoff``,
+                                layout at least +20 ps in each mode, on the flow's  ``make r14-check-setup-``
+                                extraction; fails on the same layout timed at the   ``bad``
+                                grade's 1.052 ns
+``r14-check-rams``              every RAM at release 1.0's origin, orientation and  ``make r14-signoff``,
+                                status; fails on a copy with one RAM moved by one   ``make r14-check-rams-bad``
+                                track and on one with a RAM flipped
+``r14-rtl-same``                release 1.4's sources equal release 1.1's patched   ``.ci/run``,
+                                copy file by file (release 1.4 has no patch)        ``make r14-rtl-same-bad``
 ``exact-release11``             the exact run, 240 frames, on release 1.1's copy    ``make exact-release11``
                                 at 1.176 ns
 ``eco1-except``                 the frozen exceptions of the ECO's configuration    ``make eco1-signoff``
@@ -268,4 +283,21 @@ endpoint again without them (run record R07).
   It was seen to fail on a copy with one line added to the LMS update
   (``make g950-rtl-same-bad``), not on a patch.
 - The global-route stage adds about eight hold buffers for each endpoint
-  that it repairs (1,032 for 126 endpoints in R08), which was not traced.
+  that it repairs (1,032 for 126 endpoints in R08). Run record R25 traced
+  it: the router's hold repair also pads endpoints that meet the margin.
+  Release 1.4 keeps that stage's repair, and the tree stage's, to the
+  endpoints under the margin; releases 1.0 to 1.3 keep the padding.
+- The hand-off check's tolerance of 5 ps rests on a 4.3 ps difference on
+  one cell arc between the layout's timer and the plain one (R06). On
+  release 1.4 the two differ by 5.0 ps on an OA332x1 and by 5.6 to 8.1 ps
+  on each of the three full adders that it drives, 25.5 ps on the LMS
+  update path, so ``make handoff RELEASE=1.4`` fails on functional setup
+  (5.71 ps). Which timer is nearer the sign-off's on that net was not
+  traced.
+- ``r14-rtl-same`` compares files and is no equivalence proof, as
+  ``g950-rtl-same``; release 1.4's netlist is release 1.1's, which the
+  sign-off's equivalence check compares with the RTL.
+- The setup-margin check times the flow's own extraction, not the
+  sign-off's; on R20's layout the flow's final report read +100.9 ps of
+  setup at SS where the sign-off read +105.2 ps. ``scripts/power_estimate.tcl`` and ``scripts/hold_paths.tcl``
+  are reports for judging layouts, not checks.

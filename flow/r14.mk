@@ -179,6 +179,12 @@ r12-reports: r12-finish
 	@cat $(R14_DIR)/r12_reports/power_estimate.txt
 	@grep -h -A30 "^hold_paths: [0-9]* hold buffers" $(R14_DIR)/r12_reports/hold_paths_*.log | grep -v "^$$" | head -40
 
+r14-cell-kinds:
+	@$(PYTHON_EXE) scripts/cell_kinds.py --lef $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
+	    --def 1.2=$(R12_FINAL_DIR)/$(DESIGN_NAME).def 1.4=$(R14_FINAL_DIR)/$(DESIGN_NAME).def
+
+.PHONY: r14-cell-kinds
+
 r14-reports: r14-finish
 	@mkdir -p $(R14_REPORT_DIR)
 	@$(call power_estimate,$(R14_FINAL_DB),$(R14_FINAL_DIR)/$(DESIGN_NAME).spef,$(R14_REPORT_DIR)/power_estimate.txt)

@@ -38,6 +38,10 @@ R21  fd512b5    timing only    -23.1     -244.2    --         --        --   -- 
 R22  428a641+   sign-off FAIL  +92.3     0         +10.5      0         0    17,154 um2  ``r21_g950_signoff.rst``
 R23  428a641    sign-off PASS  +92.3     0         +10.5      0         0    17,154 um2  ``r21_g950_signoff.rst``
 R24  063d745    sign-off PASS  +92.3     0         +10.5      0         0    17,154 um2  ``r21_g950_signoff.rst``
+R25  c3e1e49+   trials         +74.3     0         +10.0      0         --   --          ``r25_release14.rst``
+R26  work tree  layout         +88.0     0         +4.2       0         --   --          ``r25_release14.rst``
+R27  d8922c7    sign-off FAIL  +101.3    0         +9.4       0         0    16,836 um2  ``r25_release14.rst``
+R28  d8922c7    sign-off OPEN  +101.3    0         +9.4       0         0    16,836 um2  ``r25_release14.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -69,6 +73,16 @@ new layout, R22 ran ``make g950-signoff`` in the working folder without
 checkout with ``--record``, whose figures are the rows ``stcd_g950``; R24
 repeated R23 on a later commit with the same layout and figures. The
 WNS of R21 is at 1.052 ns; every later grade figure is too.
+R25 to R28 are release 1.4, power and hold recovery of release 1.2: R25
+reports on R20's layout and the trials of settings, judged at the tree and
+global route stages (its row gives the chosen trial's figures at global
+route), R26 the first full layout of the chosen settings with release
+1.2's ECO hold margin, whose hold after the finish stage fell under the
+goal (the flow's own timing, no sign-off), R27 ``make r14-signoff`` in the
+working folder without ``--record``, which failed ``record`` alone with
+the power goal open, and R28 the same target from a clean checkout with
+``--record``, whose figures are the rows ``stcd_r14``. R26 ran on d8922c7's
+flow but the ECO hold margin, in the working tree before that commit.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off

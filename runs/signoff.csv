@@ -67,3 +67,20 @@ stcd_r12,setup_slack_ns,0.105229
 stcd_r12,synth_cells,59340
 stcd_r12,timed_endpoints,45592
 stcd_r12,wire_length_um,445988
+stcd_r14,bench_capacity_mbps,425.34
+stcd_r14,bench_steps_per_cycle,1.0004
+stcd_r14,bench_traffic_end_ns,27132.1
+stcd_r14,bench_traffic_start_ns,6455.2
+stcd_r14,cell_area_um2,9813.55
+stcd_r14,core_area_um2,28407.7
+stcd_r14,die_area_um2,29914.2
+stcd_r14,excepted_endpoints,3014
+stcd_r14,exceptions,15
+stcd_r14,hold_slack_ns,0.009357
+stcd_r14,max_delays_ns,31.176
+stcd_r14,period_ns,1.176
+stcd_r14,power_mw,63.1728
+stcd_r14,setup_slack_ns,0.101304
+stcd_r14,synth_cells,59340
+stcd_r14,timed_endpoints,45592
+stcd_r14,wire_length_um,444410

@@ -15,7 +15,7 @@ def kind_of(name, master):
         return "spares"
     if re.fullmatch(r"hold\d+", name):
         return "hold buffers"
-    if name.startswith(("clkbuf_", "clkload", "ram_clock_buffer")):
+    if name.startswith(("clkbuf_", "clkload", "ram_clock_buffer", "ring_balance")):
         return "clock tree"
     if name.startswith("scan_enable_"):
         return "scan_en tree"
