@@ -433,7 +433,10 @@ layout's worst path (through ``_22473_``, ``_24351_``, the OA332x1
 ``_24456_`` and the full adders ``_27361_``, ``_27362_``, ``_33174_``)
 times 25.5 ps faster in the plain session on the same SPEF, the
 difference coming from the OA332x1 (59.92 against 54.88 ps) and the three
-adders behind it (5.6, 8.1 and 5.6 ps); the plain timer's worst path is
+adders behind it (5.6, 8.1 and 5.6 ps). With the same input slew
+(28.5 ps) and load (1.97 fF) at the OA332x1, the layout's timer gives it
+59.70 ps and the plain one 54.66 ps, so the two take different delays
+from the same cell's tables; the plain timer's worst path is
 the sign-off's (through ``_22465_``), at +93.73 ps against the sign-off's
 +101.3 ps on its own extraction. The other three checks, run by hand with
 the target's command lines, pass: functional hold at FF 10.14 against
