@@ -40,8 +40,8 @@ RTL_DEFINES := $(call design_field,defines)
 # $(call stamp,STAMP,FILES,WORDS)
 define stamp
 @mkdir -p $(dir $(1))
-@{ md5sum $(2); echo '$(3)'; } > $(1).new
-@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+@{ md5sum $(2); echo '$(3)'; } > $(1).new.$$$$; \
+    if cmp -s $(1).new.$$$$ $(1); then rm -f $(1).new.$$$$; else mv -f $(1).new.$$$$ $(1); fi
 endef
 
 .PHONY: FORCE
