@@ -43,7 +43,10 @@ time as R27's own checks and the landing checks. R28 rebuilt release 1.0's
 final layout with R09's DEF by MD5 (``b4ec3c4b...``, the frozen check's
 start), release 1.2's spare stage with the same DEF as the working folder's
 (``d12c5ab7...``), and release 1.4's final layout with R27's DEF by MD5
-(``dcd85b61...``), so every layout figure below holds for both.
+(``dcd85b61...``), so every layout figure below holds for both. After
+it, in the same clone, ``make eco1-finish``, ``make r12-finish`` and ``make
+g950-finish`` rebuilt releases 1.1, 1.2 and 1.3 with the DEFs of R15
+(``ff8ecc11...``), R20 (``271f8213...``) and R23 (``1a3c1dbd...``).
 
 2 Reports on release 1.2's final layout
 ========================================
