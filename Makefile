@@ -14,6 +14,8 @@ include flow/eco1.mk
 include flow/r12.mk
 include flow/g950.mk
 include flow/r14.mk
+include flow/r15.mk
+include tools/r15_checks.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml

@@ -11,8 +11,9 @@
 # release 1.0's, into a folder of its own, RELEASE=1.2 the new layout
 # of flow/r12.mk, with the map of its spare cells, and RELEASE=1.3 the
 # 950 MHz grade of flow/g950.mk, with its spare map and its functional
-# constraints, and RELEASE=1.4 the power and hold recovery of flow/r14.mk,
-# with release 1.2's spare map.
+# constraints, RELEASE=1.4 the power and hold recovery of flow/r14.mk,
+# with release 1.2's spare map, and RELEASE=1.5 the clock-gated respin of
+# flow/r15.mk, with its own spare map.
 RELEASE ?= 1.0
 HANDOFF_SDC_FUNC := $(SDC_FUNC)
 
@@ -60,8 +61,17 @@ HANDOFF_VIEWS_DIR      := $(R14_VIEWS_DIR)
 HANDOFF_VIEWS_SOURCE   := $(R14_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r14/report.json
 HANDOFF_SPARE_ARGS      = $(R12_SPARE_ARGS)
+else ifeq ($(RELEASE),1.5)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.5
+HANDOFF_FINAL_DB       := $(R15_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R15_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R15_GDS)
+HANDOFF_VIEWS_DIR      := $(R15_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R15_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r15/report.json
+HANDOFF_SPARE_ARGS      = $(R15_SPARE_ARGS)
 else
-$(error RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(RELEASE))
+$(error RELEASE is 1.0 to 1.5, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad

@@ -57,7 +57,7 @@ array set master_of {}
 array set used {}
 set channel [open $option(NETLIST) r]
 while {[gets $channel line] >= 0} {
-    if {[regexp {^ (\w+) \\?(\S+)\s+\(} $line -> master inst]} {
+    if {[regexp {^ +(\w+) \\?(\S+)\s+\(} $line -> master inst]} {
         set master_of($inst) $master
         set used($master) 1
     }

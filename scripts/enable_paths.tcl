@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------
+# enable_paths.tcl : worst paths into clock gate enables
+# ------------------------------------------------------------------
+
+# Times a final layout at the slow corner with the flow's extraction and
+# reports, for each pattern of GATE_PINS, the worst setup path into the
+# gates' enable pins, which are checked against the gate's own clock
+# pin.  Fails if a pattern matches no pin, or if a path misses.
+#
+# Environment: LEF_FILES, LIB_FILES (slow corner), DESIGN (a DEF), SPEF,
+# SDC, GATE_PINS.
+
+foreach file $::env(LEF_FILES) { read_lef $file }
+foreach file $::env(LIB_FILES) { read_liberty $file }
+read_def $::env(DESIGN)
+set ::clock_tree_built 1
+read_spef $::env(SPEF)
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+set_operating_conditions -analysis_type on_chip_variation
+
+set failed 0
+set rows {}
+foreach pattern $::env(GATE_PINS) {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+        puts "enable_paths: FAIL, no pin matches $pattern"
+        set failed 1
+        continue
+    }
+    set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        puts "enable_paths: FAIL, no timed path into $pattern"
+        set failed 1
+        continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    lappend rows [list $pattern [llength $pins] $slack \
+                      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    report_checks -path_delay max -to $pins -format full_clock_expanded -digits 1
+    if {$slack < 0} { set failed 1 }
+}
+
+# Summary table
+puts [format "%-58s %5s %9s  %s" "enable pins" pins "slack ps" "worst path"]
+foreach row $rows {
+    lassign $row pattern count slack from to
+    puts [format "%-58s %5d %9.1f  %s -> %s" $pattern $count $slack $from $to]
+}
+
+if {$failed} {
+    puts "enable_paths: FAIL"
+    exit 1
+}
+puts "enable_paths: PASS, every gate enable meets its gate's clock"
+exit 0
