@@ -5,7 +5,8 @@
 EQCHECK        := eqcheck
 EQUIV_DIR      ?= $(BUILD)/equiv
 EQUIV_NETLIST  := $(PLACE_DIR)/$(DESIGN_NAME).v
-EQUIV_BAD_EDIT := tests/cases/equiv_bad/invert_smp_ready.sed
+EQUIV_BAD_EDIT ?= tests/cases/equiv_bad/invert_smp_ready.sed
+EQUIV_JOB      ?= tools/equiv_job.yaml
 
 # A pass takes about two minutes.  The known fault of EQUIV_BAD_EDIT
 # takes nearly four before its trace is found, so the budget is seven.
@@ -64,7 +65,7 @@ cd "$$(realpath $(EQUIV_DIR))" \
     && sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@NETLIST@|$(2)|' \
            -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
            -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@NAME@|$(1)|' \
-           $(CURDIR)/tools/equiv_job.yaml > $(1).yaml \
+           $(CURDIR)/$(EQUIV_JOB) > $(1).yaml \
     && $(EQCHECK) --config $(1).yaml > $(1).out 2>&1; status=$$?; \
     grep -E "diagnosis|Found difference for|Verdict" $(1).out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'
 endef
@@ -87,3 +88,31 @@ equivalence-bad: equivalence-inputs
 	@$(call run_equivalence,equivalence_bad,net_bad.v); \
 	    if [ $$status -eq 1 ]; then echo "Equivalence: the fault was found"; \
 	    else echo "Equivalence: the fault was missed (exit $$status)"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Release 1.5
+# ------------------------------------------------------------------
+
+# Release 1.5's placed netlist against its own RTL, with the hints of its
+# synthesis, and the same check with the gains gate of one state held
+# closed, which must fail.
+R15_EQUIV = $(MAKE) --no-print-directory -o $(R15_DIR)/place/$(DESIGN_NAME).odb BUILD=$(R15_DIR) \
+            DESIGN_JSON=$(R15_DESIGN) SYNTH_DIR=$(R15_SYNTH_DIR) EQUIV_DIR=$(R15_DIR)/equiv
+
+.PHONY: r15-equivalence r15-equivalence-bad r15-equivalence-r11
+
+r15-equivalence: r15-place
+	@$(R15_EQUIV) equivalence
+
+r15-equivalence-bad: r15-place
+	@$(R15_EQUIV) equivalence-bad EQUIV_BAD_EDIT=tests/cases/equiv_r15_bad/close_gains_gate.sed
+
+# The same netlist against release 1.1's RTL, with clock gates read as
+# enables.  This ends undecided: the registered enables of the branch
+# metrics and the delay pipeline hold only under an invariant that the
+# search does not find, so the RTL change is proved by the gate proof
+# instead, and this target is not among the release's checks.
+r15-equivalence-r11: r15-place eco1-source
+	@$(MAKE) --no-print-directory -o $(R15_DIR)/place/$(DESIGN_NAME).odb BUILD=$(R15_DIR) \
+	    DESIGN_JSON=$(ECO1_DESIGN) SYNTH_DIR=$(R15_SYNTH_DIR) EQUIV_DIR=$(R15_DIR)/equiv_r11 \
+	    EQUIV_JOB=tools/equiv_r15_job.yaml equivalence
