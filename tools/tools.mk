@@ -37,6 +37,10 @@ LAYOUT_HOOKS := tools/layout_hooks.tcl
 # release's own (flow/r14.mk)
 R14_LAYOUT_HOOKS := tools/r14_hooks.tcl
 
+# Settings that bring this router's timer to the plain timer's model, for
+# the hand-off's timing of the final layout (flow/handoff.mk)
+HANDOFF_TIMING_HOOKS := tools/handoff_hooks.tcl
+
 # $(call run_layout,STAGE,RESULTS,ENVIRONMENT), where ENVIRONMENT holds
 # NAME=value words for flow/run_stage.tcl.
 define run_layout
