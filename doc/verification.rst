@@ -266,12 +266,15 @@ endpoint again without them (run record R07).
   first reset has acted.
 - The hand-off SDC ties every port delay to the register nearest the mean
   clock arrival at SS, where the sign-off chooses that register at each
-  corner. Its check compares the plain session with the layout's own timer,
-  which differs from OpenSTA by up to 4.3 ps on one cell arc, so the
-  tolerance is 5 ps. The shift mode is checked with copies of the kit's
-  sequential libraries whose clock gate arc has no condition on SE, as in
-  the sign-off, because OpenSTA leaves every gated register untimed in that
-  mode otherwise.
+  corner and the layout's own timing over both corners (4.32 ps of shift
+  setup at SS in release 1.3, 2.43 ps of shift hold at FF in release 1.4).
+  Its check allows 5 ps between the plain session and the layout's own
+  timing once the router's delay for inputs that switch together is taken
+  out of the latter. OpenSTA has no such delay, and the router gives it by
+  timing the layout again without it (run record R29). The shift mode is
+  checked with copies of the kit's sequential libraries whose clock gate
+  arc has no condition on SE, as in the sign-off, because OpenSTA leaves
+  every gated register untimed in that mode otherwise.
 - Release 1.1's and 1.2's design descriptions (``flow/eco1.mk``) are the
   release's with paths moved, so the patch's change to the bench list (one
   ``saturated`` run, and ``exact``) never reached their sign-offs; those ran
@@ -287,13 +290,14 @@ endpoint again without them (run record R07).
   it: the router's hold repair also pads endpoints that meet the margin.
   Release 1.4 keeps that stage's repair, and the tree stage's, to the
   endpoints under the margin; releases 1.0 to 1.3 keep the padding.
-- The hand-off check's tolerance of 5 ps rests on a 4.3 ps difference on
-  one cell arc between the layout's timer and the plain one (R06). On
-  release 1.4 the two differ by 5.0 ps on an OA332x1 and by 5.6 to 8.1 ps
-  on each of the three full adders that it drives, 25.5 ps on the LMS
-  update path, so ``make handoff RELEASE=1.4`` fails on functional setup
-  (5.71 ps). Which timer is nearer the sign-off's on that net was not
-  traced.
+- The hand-off check takes the router's delay for inputs that switch
+  together from the router itself. A fault of that model, or a change of
+  it in a new router version, would pass unseen as long as the router's
+  figure with the model still equals the final report, which the check
+  holds to 0.01 ps. The 4.3 ps on one AO32x1 arc that set the tolerance
+  in run R06 was most likely the same delay: release 1.0's layout shows
+  4.32 ps of it on the AO32x1 of the ring station's worst shift path.
+  R06's own layout is not kept and was not timed again.
 - ``r14-rtl-same`` compares files and is no equivalence proof, as
   ``g950-rtl-same``; release 1.4's netlist is release 1.1's, which the
   sign-off's equivalence check compares with the RTL.

@@ -79,8 +79,12 @@ HANDOFF_THREADS ?= 4
 HANDOFF_TIMEOUT ?= 900
 
 # Largest difference in ps between a worst slack of the hand-off SDC and
-# that of the final layout's own report.  The layout's timer and the plain
-# one differ by up to 4.3 ps on one cell arc (AO32x1, B1 to Y, R06).
+# that of the final layout's own report, once the router's delay for
+# inputs that switch together is taken out of the latter (below).  What
+# is left is the port budgets' reference register, which the hand-off
+# SDC takes at SS alone and the layout over both corners (4.32 ps of
+# shift setup at SS in release 1.3, 2.43 ps of shift hold at FF in
+# release 1.4), and the two timers' arithmetic (0.15 ps).
 HANDOFF_SLACK_TOLERANCE ?= 5
 
 HANDOFF_FIGURES        ?= runs/signoff.csv
@@ -211,6 +215,31 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT) $(HANDOFF_NETLIST) $(HANDO
 	$(call write_handoff_sdc,$(SDC_SHIFT))
 
 # ------------------------------------------------------------------
+# Layout's own timing, with and without joint switching
+# ------------------------------------------------------------------
+
+# The router's timer adds a delay on an arc when other inputs of the
+# gate carry the same signal, as the ACS's decision bits do at its
+# multiplexers and adders (5.56 ps of functional setup at SS in release
+# 1.4, 4.32 ps of shift setup on one AO32x1 in release 1.0).  The plain
+# timer has no such model and no SDC command gives it one.  The router
+# therefore times the final layout again, as the final stage read it,
+# with and without that delay, and the SDC check takes the difference
+# into account.
+HANDOFF_LAYOUT_TIMING := $(HANDOFF_DIR)/logs/layout_timing.txt
+
+$(HANDOFF_LAYOUT_TIMING): $(HANDOFF_FINAL_DB) $(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).spef \
+        $(HANDOFF_SDC_FUNC) $(SDC_SHIFT) scripts/handoff_layout.tcl $(HANDOFF_TIMING_HOOKS)
+	@echo "Hand-off layout timing: $(HANDOFF_FINAL_DB)"
+	@mkdir -p $(@D)
+	@env SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" DB=$(HANDOFF_FINAL_DB) \
+	    SPEF=$(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).spef SDC_FUNC=$(HANDOFF_SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+	    HOOKS=$(HANDOFF_TIMING_HOOKS) OUT=$@ \
+	    timeout $(HANDOFF_TIMEOUT) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) scripts/handoff_layout.tcl \
+	    > $(@D)/layout_timing.log 2>&1 \
+	    || { tail -5 $(@D)/layout_timing.log; rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------
 # SDC check
 # ------------------------------------------------------------------
 
@@ -219,7 +248,8 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc: $(SDC_SHIFT) $(HANDOFF_NETLIST) $(HANDO
 # fails, as does a session that ends without its PASS line.
 define run_handoff_sta
 env LIB_FILES="$(5)" NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_SPEF) TOP=$(DESIGN_NAME) \
-    SDC=$(2) MODE=$(1) CHECK=$(3) CORNER=$(4) LAYOUT_REPORT=$(6) TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) \
+    SDC=$(2) MODE=$(1) CHECK=$(3) CORNER=$(4) LAYOUT_REPORT=$(6) LAYOUT_TIMING=$(HANDOFF_LAYOUT_TIMING) \
+    TOLERANCE=$(HANDOFF_SLACK_TOLERANCE) \
     timeout $(HANDOFF_TIMEOUT) sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sta.tcl \
     > $(7) 2>&1; \
 status=$$?; \
@@ -242,7 +272,7 @@ $(HANDOFF_TOLERANCE_FILE): FORCE
 # of that mode and corner
 $(HANDOFF_CHECKS): $(HANDOFF_DIR)/logs/check_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc \
         $(HANDOFF_NETLIST) $(HANDOFF_SPEF) scripts/handoff_sta.tcl $(HANDOFF_TOLERANCE_FILE) $(HANDOFF_LIB_STAMP) \
-        $(HANDOFF_FINAL_DIR)/final_setup_%_slow.rpt $(HANDOFF_FINAL_DIR)/final_hold_%_fast.rpt
+        $(HANDOFF_FINAL_DIR)/final_setup_%_slow.rpt $(HANDOFF_FINAL_DIR)/final_hold_%_fast.rpt $(HANDOFF_LAYOUT_TIMING)
 	@echo "Hand-off SDC check: $*"
 	@rm -f $@ $(HANDOFF_MANIFEST)
 	@$(call run_handoff_sta,$*,$<,setup,SS,$(HANDOFF_SLOW_LIBS),$(HANDOFF_FINAL_DIR)/final_setup_$*_slow.rpt,$(@D)/sta_$*_setup.log); \
@@ -255,12 +285,12 @@ $(HANDOFF_CHECKS): $(HANDOFF_DIR)/logs/check_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME
 # Manifest
 # ------------------------------------------------------------------
 
-$(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest.py FORCE
+$(HANDOFF_MANIFEST): $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(HANDOFF_LAYOUT_TIMING) scripts/handoff_manifest.py FORCE
 	@python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --design $(DESIGN_NAME) \
 	    --report $(HANDOFF_SIGNOFF_REPORT) --figures $(HANDOFF_FIGURES) \
 	    --layout-def $(HANDOFF_FINAL_DIR)/$(DESIGN_NAME).def \
 	    --spef $(HANDOFF_SPEF) --spef-corner $(SPEF_CORNER) --extraction-rules $(EXTRACTION_RULES) \
-	    --sdc $(HANDOFF_SDC) --checks $(HANDOFF_CHECKS) --out $@
+	    --sdc $(HANDOFF_SDC) --checks $(HANDOFF_CHECKS) --layout-timing $(HANDOFF_LAYOUT_TIMING) --out $@
 
 .PHONY: handoff handoff-check-bad
 handoff: $(HANDOFF_MANIFEST)
@@ -274,7 +304,7 @@ handoff: $(HANDOFF_MANIFEST)
 # passes only if the setup session then fails.
 HANDOFF_BAD_EDITS := $(sort $(wildcard tests/cases/handoff_sdc_bad/*.sed))
 
-handoff-check-bad: $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+handoff-check-bad: $(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_LAYOUT_TIMING)
 	@test -n "$(HANDOFF_BAD_EDITS)" || { echo "Hand-off SDC check: no edits in tests/cases/handoff_sdc_bad"; exit 1; }
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	@missed=0; \

@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--extraction-rules", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--checks", nargs="+", required=True, help="result files of the SDC check")
+    parser.add_argument("--layout-timing", required=True,
+                        help="the router's worst slacks of the layout with and without joint switching")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -122,6 +124,10 @@ def main():
                         f"port delays on the register nearest the mean clock arrival at SS"),
     ]
     header += [("SDC check" if index == 0 else "", line) for index, line in enumerate(results)]
+    header += [("Joint inputs", f"the layout's own reports add the router's delay for inputs of a gate that "
+                                f"switch together, which a plain timer and the sign-off leave out; "
+                                f"{os.path.relpath(args.layout_timing, args.folder)} gives each worst slack "
+                                f"with and without it")]
 
     width = max(len(name) for name in files)
     with open(args.out + ".tmp", "w") as stream:

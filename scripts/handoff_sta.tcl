@@ -7,6 +7,7 @@ set mode      $::env(MODE)
 set check     $::env(CHECK)
 set corner    $::env(CORNER)
 set report    $::env(LAYOUT_REPORT)
+set timing    $::env(LAYOUT_TIMING)
 set tolerance $::env(TOLERANCE)
 
 proc fail {message} {
@@ -134,6 +135,33 @@ if {$layout_slack eq ""} {
     fail "no slack found in $report"
 }
 
+# The router's timer adds a delay for inputs that switch together, which
+# the plain timer leaves out.  Its share is the router's own figure of the
+# layout with those inputs timed one by one, less its figure as reported,
+# which must be the report's.
+if {![file readable $timing]} {
+    fail "no $timing"
+}
+set stream [open $timing]
+set timed ""
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+[-+][0-9.]+$} $line -> \
+             row_mode row_check row_corner own apart]
+        && $row_mode eq $mode && $row_check eq $check && $row_corner eq $corner} {
+        set timed [list $own $apart]
+    }
+}
+close $stream
+if {$timed eq ""} {
+    fail "no $mode $check at $corner in $timing"
+}
+lassign $timed own apart
+if {abs($own - $layout_slack) > 0.01} {
+    fail [format "%s reads %.2f ps for %s %s at %s, the layout's report %.2f ps" \
+              $timing $own $mode $check $corner $layout_slack]
+}
+set joint [expr {$apart - $own}]
+
 # ------------------------------------------------------------------
 # Timing session
 # ------------------------------------------------------------------
@@ -169,9 +197,9 @@ if {abs($slack) > 1e6} {
     fail "no $check path in $mode at $corner"
 }
 
-set difference [expr {abs($slack - $layout_slack)}]
-set summary [format "%s %s at %s: worst slack %.2f ps, layout %.2f ps, difference %.2f ps, at most %g ps" \
-    $mode $check $corner $slack $layout_slack $difference $tolerance]
+set difference [expr {abs($slack - $layout_slack - $joint)}]
+set summary [format "%s %s at %s: worst slack %.2f ps, layout %.2f ps and %+.2f ps for inputs switching together, difference %.2f ps, at most %g ps" \
+    $mode $check $corner $slack $layout_slack $joint $difference $tolerance]
 if {$difference > $tolerance} {
     fail $summary
 }
