@@ -94,17 +94,25 @@ equivalence-bad: equivalence-inputs
 # ------------------------------------------------------------------
 
 # Release 1.5's placed netlist against its own RTL, with the hints of its
-# synthesis, and the same check with the gains gate of one state held
-# closed, which must fail.
+# synthesis, and the same check with the release's known fault
+# (smp_ready inverted), which must fail.
 R15_EQUIV = $(MAKE) --no-print-directory -o $(R15_DIR)/place/$(DESIGN_NAME).odb BUILD=$(R15_DIR) \
             DESIGN_JSON=$(R15_DESIGN) SYNTH_DIR=$(R15_SYNTH_DIR) EQUIV_DIR=$(R15_DIR)/equiv
 
-.PHONY: r15-equivalence r15-equivalence-bad r15-equivalence-r11
+.PHONY: r15-equivalence r15-equivalence-bad r15-equivalence-closed-gate r15-equivalence-r11
 
 r15-equivalence: r15-place
 	@$(R15_EQUIV) equivalence
 
 r15-equivalence-bad: r15-place
+	@$(R15_EQUIV) equivalence-bad
+
+# The gains gate of one state held closed.  The search ends undecided
+# within its budget, since the survivor's gains first differ at a frame's
+# first step and reach a port many cycles later; the gate check and the
+# gate proof find this kind of fault, and this target is not among the
+# release's checks.
+r15-equivalence-closed-gate: r15-place
 	@$(R15_EQUIV) equivalence-bad EQUIV_BAD_EDIT=tests/cases/equiv_r15_bad/close_gains_gate.sed
 
 # The same netlist against release 1.1's RTL, with clock gates read as
