@@ -84,3 +84,20 @@ stcd_r14,setup_slack_ns,0.101304
 stcd_r14,synth_cells,59340
 stcd_r14,timed_endpoints,45592
 stcd_r14,wire_length_um,444410
+stcd_r15,bench_capacity_mbps,425.34
+stcd_r15,bench_steps_per_cycle,1.0004
+stcd_r15,bench_traffic_end_ns,27132.1
+stcd_r15,bench_traffic_start_ns,6455.2
+stcd_r15,cell_area_um2,9959.82
+stcd_r15,core_area_um2,28407.7
+stcd_r15,die_area_um2,29914.2
+stcd_r15,excepted_endpoints,3082
+stcd_r15,exceptions,15
+stcd_r15,hold_slack_ns,0.008933
+stcd_r15,max_delays_ns,31.176
+stcd_r15,period_ns,1.176
+stcd_r15,power_mw,62.6648
+stcd_r15,setup_slack_ns,0.051824
+stcd_r15,synth_cells,60801
+stcd_r15,timed_endpoints,45692
+stcd_r15,wire_length_um,449030
