@@ -16,6 +16,7 @@ include flow/g950.mk
 include flow/r14.mk
 include flow/r15.mk
 include tools/r15_checks.mk
+include flow/r15_proof.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
@@ -67,7 +68,7 @@ signoff: gds views
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 tools-present:
-	@for tool in signoff verilator openroad klayout python3 patch yosys-abc $(TOOL_COMMANDS); do \
+	@for tool in signoff verilator openroad klayout python3 patch yosys-abc yosys sby yosys-smtbmc yices-smt2 $(TOOL_COMMANDS); do \
 	    command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
 	done
 

@@ -176,8 +176,9 @@ r15-enable-paths: r15-finish
 
 # Release 1.4's checks, each pointed at release 1.5's databases, and
 # release 1.5's own: the new gates' check in the simulator, the
-# testbench on its synthesized netlist in four states and the
-# equivalence of its netlist with release 1.1's RTL.
+# testbench on its synthesized netlist in four states, the equivalence
+# of its netlist with its RTL, and the proof that each new gate closes
+# only where release 1.1 loads the value its registers hold.
 R15_CHECKS_DIR := $(R15_DIR)/checks
 R15_FINAL_ENV  := LEF_FILES="$(FINAL_LEFS)" LIB_FILES="$(SLOW_LIBS)" \
                   DESIGN=$(R15_FINAL_DIR)/$(DESIGN_NAME).def SPEF=$(R15_FINAL_DIR)/$(DESIGN_NAME).spef \
@@ -311,6 +312,8 @@ r15-own-checks: r15-check-floorplan r15-check-loops r15-check-vt r15-check-clock
 	@$(MAKE) --no-print-directory r15-netlist-xcheck-bad
 	@$(MAKE) --no-print-directory r15-equivalence
 	@$(MAKE) --no-print-directory r15-equivalence-bad
+	@$(MAKE) --no-print-directory r15-gate-proof
+	@$(MAKE) --no-print-directory r15-gate-proof-bad
 
 # ------------------------------------------------------------------
 # Sign-off of release 1.5
