@@ -207,3 +207,64 @@ except DR-16.
        decision, delay and step size at 16 and 8 states.
      - ``make lms-check`` (268 million values at 16 states), and
        ``make lms-check-bad``
+
+3 Release 1.5
+=============
+
+The clock gates of release 1.5 (``eco/stcd_r15.patch``, specification
+section 12) were given with the requirements, the specification and release
+1.1's RTL to a reviewer outside the change, before the release's layout.
+The reviewer ran both releases side by side in the testbench and in a
+harness of the state array alone, at 16 and 8 states, compared every port
+and every gated register at every edge, and found no difference. The
+findings below were reported, and the rows give what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-21
+     - Four-state netlist run from power-up: gains_q, tau_delay_q and
+       count_q have no reset, so the gains and delay gates compared an
+       unknown value with itself, their enables stayed unknown, and the
+       cell models kept the registers unknown for good. Every bit word of
+       ``frames`` came out unknown; release 1.1 decodes 96 of 96 frames.
+       A two-state run and the RTL hide it.
+     - medium
+     - The gains gate also opens at a frame's first step (a_first), and the
+       delay gate during a frame's first eight steps, so that each frame
+       loads both groups as release 1.1 did.
+     - ``make r15-netlist-xcheck`` (96 of 96 frames, every output known)
+       and ``make r15-netlist-xcheck-bad``
+   * - DR-22
+     - The gains gate's enable follows the ACS decision through the 40-bit
+       select and a 40-bit compare into a clock gate, whose clock arrives
+       85 to 135 ps before the registers'. It was the block's worst setup
+       path at the tree stage (-9.9 ps before repair).
+     - medium
+     - Kept after the decision, where one compare a state costs a quarter
+       of the area of four compares beside the ACS compare. The enable
+       paths are reported against their gates' clocks on every layout.
+     - ``make r15-enable-paths``; setup at SS at least +20 ps
+       (``make r15-check-setup``)
+   * - DR-23
+     - The gains and branch-metric gates open on about half the steps of
+       the workload (48.9%, 72.3% in ``snr``), not seldom as first stated;
+       the gains gate gives the thinnest return for its cells.
+     - low
+     - Comments and the run record give the measured shares. The power of
+       each gate was judged on the layout with the workload's activity.
+     - ``make r15-check-gates`` (counts of each gate), run record R29 to
+       R32
+   * - DR-24
+     - The first equivalence run of release 1.5 against release 1.1 had not
+       finished when the review was written.
+     - low
+     - That run ended undecided. The change is proved by the gate proof
+       and the netlist by its own equivalence check.
+     - ``make r15-gate-proof``, ``make r15-equivalence``

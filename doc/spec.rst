@@ -546,3 +546,45 @@ B levels               from ``tau(t-1)`` in the      registered a cycle ahead,
 In release 1.0 about 0.03% of noiseless frames at step sizes 6 and 7 lost
 bits, at 6 from the ringing loop and at 7 from the bias, and at step size 8
 one frame in nine did.
+
+12 Release 1.5
+==============
+
+Release 1.5 keeps release 1.1's function and cycle behaviour at every port
+and adds clock gates to register groups that release 1.1 clocks at every
+step while their value often stays the same. Each gate is a
+``stcd_clock_gate`` with ``scan_en`` as its test enable, as the others are,
+and each enable is the group's release 1.1 enable ANDed with a condition
+that holds whenever the group's next value can differ from its present one.
+A gated register therefore holds exactly release 1.1's value at every cycle.
+
+The table below lists the gates. The open share is that of the group's
+release 1.1 clock edges in the workload (``make r15-check-gates``).
+
+================================  =====  ======================================  ==========
+Group                             Flops  Enable beside release 1.1's             Open share
+================================  =====  ======================================  ==========
+ACS ``gains_q``, each state        640   first step, or the winner's gains       about 49%
+                                         differ from the register's
+branch metrics' gain copies        776   a frame's first eight steps, or a       about 50%
+and products, each predecessor           reload flag set when the survivor's
+                                         gains or the delay moved since the
+                                         last load
+ACS ``first_q`` (16 copies)         16   the first-step flag at B3 or A          0.3%
+delay pipeline ``tau_delay_q``      66   a stage differs from the one before     2.4%
+and the LMS levels                       it, or a frame's first eight steps
+================================  =====  ======================================  ==========
+
+The reload flag of a predecessor is set by the reset, by the ACS gains gate
+of that survivor, by a move of the delay tracker's output, and by a step in
+a frame's first eight steps, and it is cleared by a step. The gains and
+delay gates also open at a frame's first steps, so that registers without a
+reset are loaded at every frame as in release 1.1 and a four-state run
+does not keep an unknown value in them.
+
+The gains gate's enable follows the ACS decision: the selected gains are
+compared with the register after the 4-to-1 select. Four compares beside
+the ACS compare would take the decision out of that path for four times the
+area. The best-state group gains (160 flip-flops) stay ungated, because
+their compare follows the best-state search and took 105 um2 in synthesis,
+more than the cell area that the release has left, for about 0.07 mW.

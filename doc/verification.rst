@@ -207,6 +207,25 @@ Check                           Content                                         
 ``handoff``                     plain SDC of each mode read into a plain timing     ``make handoff``,
                                 session with no warning, worst setup (SS) and hold  ``make handoff-check-bad``
                                 (FF) within 5 ps of the final layout's report
+``r15-check-gates``             each of release 1.5's 34 new gates closes on at     ``.ci/run``,
+                                least one edge at which its registers hold their    ``make r15-check-gates-``
+                                value, and never on one at which they change, in    ``bad`` (CI)
+                                the workload and core_reset runs; fails on a copy
+                                with one gains gate held open
+``r15-netlist-xcheck``          the testbench on release 1.5's synthesized netlist  ``make r15-signoff``,
+                                in four states from power-up: every frame decoded   ``make r15-netlist-``
+                                and every output known; fails on the netlist with   ``xcheck-bad``
+                                the delay gate tied closed
+``r15-equivalence``             release 1.5's placed netlist equal to its RTL;      ``make r15-signoff``,
+                                fails on the known fault (smp_ready inverted)       ``make r15-equivalence-``
+                                                                                    ``bad``
+``r15-enable-paths``            every new gate's enable meets its gate's clock at   ``make r15-signoff``
+                                SS; fails on a pattern that matches no pin
+``r15-gate-proof``              each new gate of release 1.5 closes only where      ``make r15-signoff``,
+                                release 1.1 loads the value its registers hold, by  ``make r15-gate-proof-``
+                                k-induction on the state array; resets last two     ``bad``
+                                edges; fails on a reload flag that misses a delay
+                                move and on a one-flop release
 ==============================  ==================================================  ======================
 
 ``make hold-classes`` is a report, not a check. It counts the hold buffers
@@ -305,3 +324,21 @@ endpoint again without them (run record R07).
   sign-off's; on R20's layout the flow's final report read +100.9 ps of
   setup at SS where the sign-off read +105.2 ps. ``scripts/power_estimate.tcl`` and ``scripts/hold_paths.tcl``
   are reports for judging layouts, not checks.
+- Release 1.5's RTL change is proved gate by gate, not by one sequential
+  equivalence check with release 1.1: that check ended undecided at
+  2,400 s (``make r15-equivalence-r11``), and so did the same search on a
+  netlist with one gains gate held closed (``make
+  r15-equivalence-closed-gate``). The gate proof
+  (``make r15-gate-proof``) covers the state array alone, with the best
+  state and the delay tracker left free and resets of two edges or more
+  assumed; that reset length is proved of the synchronizer on its own.
+- The gate check counts closed edges over two runs; a gate that closes
+  seldom but never drops a change passes it. The testbench cannot see a
+  gate held open, so two control mutants of release 1.5 survive the
+  sign-off's mutant check; the gate check finds that kind.
+- ``r15-netlist-xcheck`` runs a copy of the testbench whose edge checks
+  accept a change up to 10.5 ps after the edge, for the 10 ps output delay
+  of the cell wrappers, and one test (``frames``) on the synthesized
+  netlist, without the clock tree or a reset in the middle of traffic. Its
+  bench compares readback data with ``!=``, so an unknown readback byte
+  is caught only by the monitor on the ports.

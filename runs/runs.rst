@@ -42,6 +42,10 @@ R25  c3e1e49+   trials         +74.3     0         +10.0      0         --   -- 
 R26  work tree  layout         +88.0     0         +4.2       0         --   --          ``r25_release14.rst``
 R27  d8922c7    sign-off FAIL  +101.3    0         +9.4       0         0    16,836 um2  ``r25_release14.rst``
 R28  d8922c7    sign-off OPEN  +101.3    0         +9.4       0         0    16,836 um2  ``r25_release14.rst``
+R29  7567cd6    hand-off 1.4   --        --        --         --        --   --          ``r29_release15.rst``
+R30  work tree  trials         +42.8     0         +10.1      0         --   16,982 um2  ``r29_release15.rst``
+R31  9be69a9    sign-off PASS  +51.8     0         +8.9       0         0    16,982 um2  ``r29_release15.rst``
+R32  6aa7a14    sign-off PASS  +51.8     0         +8.9       0         0    16,982 um2  ``r29_release15.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -83,6 +87,16 @@ working folder without ``--record``, which failed ``record`` alone with
 the power goal open, and R28 the same target from a clean checkout with
 ``--record``, whose figures are the rows ``stcd_r14``. R26 ran on d8922c7's
 flow but the ECO hold margin, in the working tree before that commit.
+R29 to R32 are release 1.4's hand-off and release 1.5: R29 found why
+release 1.4's hand-off SDC check stopped (the router's delay for inputs
+that switch together) and wrote release 1.4's set with its manifest on a
+copy of R28's build folder, R30 judged release 1.5's RTL change and its
+layout in trials (its row gives the last trial's own figures after the
+finish stage), R31 ran ``make r15-signoff`` from a clean checkout with
+``--record``, whose figures are the rows ``stcd_r15`` and whose own checks
+failed on the equivalence check's bad input of that commit alone, and R32
+ran it from a clean checkout of the commit that holds those rows, with the
+same layout and figures.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
