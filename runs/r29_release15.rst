@@ -49,7 +49,11 @@ together on functional setup. ``make handoff-check-bad RELEASE=1.5`` found
 all five bad inputs. R32 ran ``make r15-signoff SIGNOFF_ARGS="-j 8"
 THREADS=8`` from a clean clone of 6aa7a14, which holds R31's figures as
 rows ``stcd_r15`` and the equivalence check's bad input of the release's
-known fault.
+known fault. In R32's clone, at 537139f, ``make eco1-finish``, ``make
+r12-finish``, ``make g950-finish`` and ``make r14-finish`` then rebuilt
+releases 1.1 to 1.4 with the DEFs of R15 (``ff8ecc11...``), R20
+(``271f8213...``), R23 (``1a3c1dbd...``) and R28 (``dcd85b61...``), in 4 to
+5 minutes each.
 
 2 R29: release 1.4's hand-off check
 ===================================
