@@ -332,6 +332,14 @@ endpoint again without them (run record R07).
   (``make r15-gate-proof``) covers the state array alone, with the best
   state and the delay tracker left free and resets of two edges or more
   assumed; that reset length is proved of the synchronizer on its own.
+  It runs at 16 states only and not in scan shift, and it compares each B
+  product through a free table of its operands rather than the
+  multiplier. That release 1.5's next-value expressions are release 1.1's
+  rests on reading the patch, which changes enables alone; no machine
+  check ties the two RTLs together, since the direct equivalence is
+  undecided. Its cover task reaches a closed gate for some gains gates
+  only, and the gate check in simulation counts every gate's closed
+  edges.
 - The gate check counts closed edges over two runs; a gate that closes
   seldom but never drops a change passes it. The testbench cannot see a
   gate held open, so two control mutants of release 1.5 survive the
