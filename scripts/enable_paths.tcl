@@ -7,17 +7,9 @@
 # gates' enable pins, which are checked against the gate's own clock
 # pin.  Fails if a pattern matches no pin, or if a path misses.
 #
-# Environment: LEF_FILES, LIB_FILES (slow corner), DESIGN (a DEF), SPEF,
-# SDC, GATE_PINS.
+# Environment: those of read_layout.tcl (slow corner), GATE_PINS.
 
-foreach file $::env(LEF_FILES) { read_lef $file }
-foreach file $::env(LIB_FILES) { read_liberty $file }
-read_def $::env(DESIGN)
-set ::clock_tree_built 1
-read_spef $::env(SPEF)
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-set_operating_conditions -analysis_type on_chip_variation
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set failed 0
 set rows {}
@@ -40,6 +32,36 @@ foreach pattern $::env(GATE_PINS) {
                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     report_checks -path_delay max -to $pins -format full_clock_expanded -digits 1
     if {$slack < 0} { set failed 1 }
+}
+
+# Every gate matched by GATE_TABLE, one row each, worst first
+if {[info exists ::env(GATE_TABLE)]} {
+    set pins [get_pins -quiet $::env(GATE_TABLE)]
+    if {![llength $pins]} {
+        puts "enable_paths: FAIL, no pin matches $::env(GATE_TABLE)"
+        set failed 1
+    }
+    set gates {}
+    foreach pin $pins {
+        set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        if {![llength $paths]} {
+            puts "enable_paths: FAIL, no timed path into [get_full_name $pin]"
+            set failed 1
+            continue
+        }
+        set path [lindex $paths 0]
+        lappend gates [list [get_property $path slack] [get_full_name $pin] \
+                           [get_full_name [get_property $path startpoint]]]
+    }
+    puts [format "%-64s %9s  %s" "gate enable" "slack ps" "from"]
+    set missed 0
+    foreach gate [lsort -real -index 0 $gates] {
+        lassign $gate slack pin from
+        puts [format "%-64s %9.1f  %s" $pin $slack $from]
+        if {$slack < 0} { incr missed }
+    }
+    if {$missed} { set failed 1 }
+    puts "enable_paths: [llength $gates] gates in the table, $missed with negative slack"
 }
 
 # Summary table

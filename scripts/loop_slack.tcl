@@ -6,36 +6,42 @@
 # Design and constraints
 # ------------------------------------------------------------------
 
-foreach file $::env(LEF_FILES) {
-    read_lef $file
-}
-foreach file $::env(LIB_FILES) {
-    read_liberty $file
-}
-
+# A stage's database before routing is read with estimated wires
+# (read_layout.tcl).
 set design $::env(DESIGN)
-switch -glob -- $design {
-    *.def   { read_def $design }
-    *.odb   { read_db $design }
-    default {
-        read_verilog $design
-        link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "stcd"}]
+if {[string match *.odb $design] && [info exists ::env(SET_RC)]} {
+    source [file join [file dirname [info script]] read_layout.tcl]
+} else {
+    foreach file $::env(LEF_FILES) {
+        read_lef $file
     }
-}
+    foreach file $::env(LIB_FILES) {
+        read_liberty $file
+    }
 
-# A routed layout comes with its parasitics and a built tree. The SPEF is
-# read again after the SDC, because a port load set later is not seen
-# until then.
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set ::clock_tree_built [expr {$spef ne ""}]
-if {$spef ne ""} {
-    read_spef $spef
+    switch -glob -- $design {
+        *.def   { read_def $design }
+        *.odb   { read_db $design }
+        default {
+            read_verilog $design
+            link_design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "stcd"}]
+        }
+    }
+
+    # A routed layout comes with its parasitics and a built tree. The SPEF is
+    # read again after the SDC, because a port load set later is not seen
+    # until then.
+    set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+    set ::clock_tree_built [expr {$spef ne ""}]
+    if {$spef ne ""} {
+        read_spef $spef
+    }
+    read_sdc $::env(SDC)
+    if {$spef ne ""} {
+        read_spef $spef
+    }
+    set_operating_conditions -analysis_type on_chip_variation
 }
-read_sdc $::env(SDC)
-if {$spef ne ""} {
-    read_spef $spef
-}
-set_operating_conditions -analysis_type on_chip_variation
 
 # ------------------------------------------------------------------
 # State registers

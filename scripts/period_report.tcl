@@ -10,25 +10,11 @@
 # register's own name, or the port.  For each class the count, the worst slack and its path are
 # printed, then the whole worst path of each class.
 #
-# Environment: LEF_FILES, LIB_FILES, DESIGN (DEF), SPEF, SDC, and
+# Environment: those of read_layout.tcl, and
 # optionally PATH_COUNT (largest number of failing endpoints read,
 # 100000) and FULL_PATHS (classes whose worst path is printed whole, 8).
 
-foreach file $::env(LEF_FILES) {
-    read_lef $file
-}
-foreach file $::env(LIB_FILES) {
-    read_liberty $file
-}
-read_def $::env(DESIGN)
-
-# The SPEF again after the SDC, since a port load set later is not seen
-# until then.
-set ::clock_tree_built 1
-read_spef $::env(SPEF)
-read_sdc $::env(SDC)
-read_spef $::env(SPEF)
-set_operating_conditions -analysis_type on_chip_variation
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set limit [expr {[info exists ::env(PATH_COUNT)] ? $::env(PATH_COUNT) : 100000}]
 set full  [expr {[info exists ::env(FULL_PATHS)] ? $::env(FULL_PATHS) : 8}]
