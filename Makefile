@@ -17,6 +17,8 @@ include flow/r14.mk
 include flow/r15.mk
 include tools/r15_checks.mk
 include flow/r15_proof.mk
+include flow/r16.mk
+include tools/r16_checks.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml
