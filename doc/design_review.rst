@@ -13,7 +13,8 @@ The plan was read against the requirements by reviewers outside the design,
 who worked concrete cases through it. Every finding below held for the plan.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are the
-testbench runs (``+test=NAME``) listed in the README.
+testbench runs (``+test=NAME``) listed in the STCD verification document,
+section 1.
 
 .. list-table::
    :header-rows: 1

@@ -477,4 +477,4 @@ changed; the manifest is not written.
 - Carried over from release 1.2: no spare in the RAM channels, spare
   flip-flops clocked without a gate, DRC windows that no draw reached,
   DR-17, the seed delay readback, and the estimates of power, IR drop and
-  RAM paths (README, section 6).
+  RAM paths (release notes, section 8).
