@@ -12,8 +12,10 @@
 # of flow/r12.mk, with the map of its spare cells, and RELEASE=1.3 the
 # 950 MHz grade of flow/g950.mk, with its spare map and its functional
 # constraints, RELEASE=1.4 the power and hold recovery of flow/r14.mk,
-# with release 1.2's spare map, and RELEASE=1.5 the clock-gated respin of
-# flow/r15.mk, with its own spare map.
+# with release 1.2's spare map, RELEASE=1.5 the clock-gated respin of
+# flow/r15.mk, with its own spare map, and RELEASE=1.6 the 950 MHz grade
+# of release 1.5 (flow/r16.mk), with its spare map and the grade's
+# functional constraints.
 RELEASE ?= 1.0
 HANDOFF_SDC_FUNC := $(SDC_FUNC)
 
@@ -70,8 +72,18 @@ HANDOFF_VIEWS_DIR      := $(R15_VIEWS_DIR)
 HANDOFF_VIEWS_SOURCE   := $(R15_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r15/report.json
 HANDOFF_SPARE_ARGS      = $(R15_SPARE_ARGS)
+else ifeq ($(RELEASE),1.6)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.6
+HANDOFF_FINAL_DB       := $(R16_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R16_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R16_GDS)
+HANDOFF_VIEWS_DIR      := $(R16_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R16_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r16/report.json
+HANDOFF_SPARE_ARGS      = $(R16_SPARE_ARGS)
+HANDOFF_SDC_FUNC       := $(G950_SDC)
 else
-$(error RELEASE is 1.0 to 1.5, not $(RELEASE))
+$(error RELEASE is 1.0 to 1.6, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
@@ -138,7 +150,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
 
-ifneq ($(filter 1.2 1.3 1.4 1.5,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
 HANDOFF_SPARES := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 HANDOFF_FILES  += $(HANDOFF_SPARES)
 
