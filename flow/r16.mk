@@ -202,6 +202,25 @@ r16-enable-paths: r16-finish
 	@$(call run_check,scripts/enable_paths.tcl,$(R16_CHECKS_DIR)/enable_paths.log,$(R16_FINAL_ENV) \
 	    GATE_PINS='$(R16_GATE_PINS)' GATE_TABLE='$(R16_GATE_TABLE)')
 
+# The same check on the final layout timed at 0.952 ns (the setup check's
+# bad input), where the gains enables miss their gates' clock: it must
+# fail on the gate table
+.PHONY: r16-enable-paths-bad
+r16-enable-paths-bad: r16-finish
+	@mkdir -p $(R16_CHECKS_DIR)
+	@sed -f $(R16_SETUP_BAD_EDIT) $(G950_SDC) > $(R16_CHECKS_DIR)/enable_bad.sdc
+	@! cmp -s $(G950_SDC) $(R16_CHECKS_DIR)/enable_bad.sdc \
+	    || { echo "r16-enable-paths-bad: $(R16_SETUP_BAD_EDIT) changed nothing"; exit 1; }
+	@if env $(R16_FINAL_ENV) SDC=$(R16_CHECKS_DIR)/enable_bad.sdc GATE_PINS='$(R16_GATE_PINS)' \
+	        GATE_TABLE='$(R16_GATE_TABLE)' $(PNR) -exit -no_splash scripts/enable_paths.tcl \
+	        > $(R16_CHECKS_DIR)/enable_bad.log 2>&1; then \
+	    echo "r16-enable-paths-bad: the enables passed at 0.952 ns"; exit 1; \
+	else grep "^enable_paths:" $(R16_CHECKS_DIR)/enable_bad.log; \
+	    grep -q "^enable_paths: .* with negative slack" $(R16_CHECKS_DIR)/enable_bad.log \
+	        && grep -q "^enable_paths: FAIL" $(R16_CHECKS_DIR)/enable_bad.log \
+	        && echo "r16-enable-paths-bad: the enables were found short at 0.952 ns" \
+	        || { echo "r16-enable-paths-bad: the check failed for another reason"; exit 1; }; fi
+
 # ------------------------------------------------------------------
 # Own checks on release 1.6's layout
 # ------------------------------------------------------------------
@@ -413,7 +432,8 @@ r16-gate-proof-bad: $(R16_DESIGN)
 
 r16-own-checks: r16-check-floorplan r16-check-loops r16-check-vt r16-check-clocks r16-check-spares \
                 r16-check-spares-bad r16-check-hold-buffers r14-check-hold-buffers-bad \
-                r16-check-setup r16-check-setup-bad r16-check-rams r16-check-rams-bad r16-enable-paths
+                r16-check-setup r16-check-setup-bad r16-check-rams r16-check-rams-bad r16-enable-paths \
+                r16-enable-paths-bad
 	@$(MAKE) --no-print-directory r16-scan-flush
 	@$(MAKE) --no-print-directory r16-reset-xcheck
 	@$(MAKE) --no-print-directory r16-lms-check
