@@ -12,6 +12,8 @@ workload) and the activity that it was computed with
   repair buffers, other logic, port buffers, spares, scan enable tree;
 - the clock tree by level (the tree builder's root, leaf and other
   buffers, by cell);
+- the other logic by unit (the first level of the hierarchy, the
+  second in the state array);
 - registers by unit (the first level of the hierarchy, the second in
   the state array), with their mean clock rate and the share of clock
   edges at which their output changes;
@@ -112,6 +114,7 @@ def main():
     tree = collections.defaultdict(lambda: [0, 0.0])
     units = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
     registers = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    logic_units = collections.defaultdict(lambda: [0, 0.0])
     fit_rows = []
     missing = 0
     for name, cell, internal, switching, leakage, total in rows:
@@ -125,6 +128,10 @@ def main():
         if kind == "clock tree":
             level = "leaf" if "leaf" in name else ("root" if name.startswith("clkbuf_0_") else "other")
             entry = tree[(level, re.sub(r"_ASAP7_75t_\w+$", "", cell))]
+            entry[0] += 1
+            entry[1] += total
+        if kind == "logic":
+            entry = logic_units[unit_of(name, args.state_array)]
             entry[0] += 1
             entry[1] += total
         if kind == "register" and cell.startswith("SDFH"):
@@ -181,6 +188,10 @@ def main():
           f"{coefficients[0] * 1e15:.3f} fJ a clock transition, {coefficients[1] * 1e15:.3f} fJ an output "
           f"transition, {coefficients[2] * 1e9:.1f} nW standing; clock transitions {clock_part * mw:.3f} mW "
           f"of these registers' {sum(total for _, _, total in fit_rows) * mw:.3f} mW")
+
+    print("\nOther logic by unit: count, mW")
+    for unit, (count, total) in sorted(logic_units.items(), key=lambda item: -item[1][1]):
+        print(f"  {unit:36s} {count:6d} {total * mw:8.3f}")
 
     print("\nScan flip-flops by unit: count, mW, mean clock rate (G transitions/s), output changes per clock edge")
     for unit, (count, total, clock, output) in sorted(units.items(), key=lambda item: -item[1][1]):
