@@ -444,8 +444,100 @@ clocks at +63.1 ps. Hold at FF is +8.9 ps, 2.5 ps under release 1.2's.
 ===============================================
 
 Release 1.6 carries release 1.5's clock gates and release 1.4's tree and
-hold settings to the 950 MHz grade, laid out again at 1.052 ns on release
-1.2's floorplan under release 1.0's boundary.
+hold settings to the 950 MHz grade: release 1.5's RTL, synthesized and laid
+out again at the grade's 1.052 ns on release 1.2's floorplan under release
+1.0's boundary (run record R33 to R35). It replaces release 1.3 for sites
+that buy the fast grade; release 1.5 stays the 850 MHz product.
+
+Before any change, release 1.5's RTL was synthesized at the grade's
+constraints and placed with release 1.4's and 1.5's settings (R33). No
+endpoint failed at placement; the state loops kept +58.2 ps and more and
+the survivors' gains enables +89.0 ps, where the period alone gave them
+about -61 ps, because synthesis at 1.052 ns maps the gains sum, the select
+and the 40-bit compare for the shorter period. On the clock tree the gains
+gates' clock pin comes earlier than their registers', and setup before the
+tree stage's repair read -32.5 ps, all on gains enables; the repair closed
+them by sizing. The report called for no RTL change, so release 1.6's
+source is release 1.5's, byte for byte (``make r16-rtl-same``, and its
+altered copy fails), and ``eco/stcd_r16.patch`` does not exist.
+
+The layout keeps release 1.2's die, pins and pin order, RAM places, power
+grid, eight scan chains with their ports and lockup latch, and release
+1.2's spare plan, spare stage and check. The abstract is byte-identical to
+release 1.2's. Release 1.4's and 1.5's settings are read first, then
+release 1.6's own (``flow/r16_settings.tcl``), each with its reason:
+
+- Setup repair to 10 ps (release 1.5: 30 ps). At 30 ps the grade's layout
+  kept +65.3 ps after the finish stage and had 1,031 hold buffers, over
+  the budget of 1,000, because every cell sized up shortens the hold side
+  of its paths; 15 ps gave 1,000, and 10 ps brought the cell area under its
+  goal at the density below.
+- Hold repair to 5 ps at the tree and global-route stages (release 1.4:
+  10 ps), where wires are estimated; the ECO stage repairs to 10 ps on the
+  routed layout's extraction. With 15 ps of setup margin this took the hold
+  buffers from 1,000 to 730.
+- Placement density 0.58 (release 1.2: 0.62). At 0.62 the placer put the
+  pilot estimator in the tile just east of the sample RAMs, and the spare
+  plan then puts that tile's group at its centre, not on its diagonal, so
+  the ``smp_ready`` output buffer in the RAM channel between sample RAMs 0
+  and 1 was 102.28 um from its nearest spare flop, over the spare check's
+  100 um. At 0.58 the pilot estimator sits north-west as in release 1.3,
+  and the farthest cell is 93.34 um from a spare of each kind. 0.59, 0.60
+  and 0.66 failed the check as well (R33, section 3).
+
+``make r16-signoff`` rebuilds release 1.0's layout, the frozen check's
+start, and release 1.6, runs the sign-off command on
+``signoff/stcd_r16.toml`` (the grade's locked limits, release 1.5's
+``[frozen]`` table, and the goals below) and every own check on the new
+layout. One ``make r16-signoff`` from a clean checkout of 9b51d2c with
+``--record`` gave **SIGNOFF PASS**: 28 checks passed, the frozen check and
+the three goals among them, and the own checks passed (run R34, DEF MD5
+``09e7608d...``). The table compares release 1.6 with release 1.3, the
+grade it replaces, and release 1.5, its design at 850 MHz.
+
+===============================  ==================  ==================  ==================  ============
+Figure                           Release 1.3 (R23)   Release 1.5 (R32)   Release 1.6 (R34)   Goal
+===============================  ==================  ==================  ==================  ============
+Core clock                       1.052 ns            1.176 ns            1.052 ns
+Power at the workload            70.94 mW            62.67 mW            69.36 mW            69.57 mW
+Power outside the RAMs           13.62 mW            11.30 mW            12.04 mW (-11.6%)   12.26 mW
+Clock tree                       3.60 mW             2.22 mW             2.44 mW
+Registers                        4.83 mW             4.33 mW             4.45 mW
+Other logic                      3.86 mW             3.83 mW             4.01 mW
+Hold buffers' power              0.16 mW             0.02 mW             0.02 mW
+Leakage                          1.217 mW            1.131 mW            1.222 mW
+Gated groups' clock pins (fit)   0.75 mW             0.34 mW             0.34 mW
+Cell area                        10,131.7 um2        9,959.8 um2         10,073.5 um2        10,131.7 um2
+Hold at FF                       +10.5 ps            +8.9 ps             +7.6 ps             +4.4 ps
+Setup at SS                      +92.3 ps            +51.8 ps            +52.7 ps
+Setup at SS, own check           --                  +42.8 ps            +38.7 ps            +20 ps
+Worst ACS state loop             +128.6 ps           +127.5 ps           +74.3 ps            positive
+Worst gate enable                --                  +63.1 ps            +38.7 ps            positive
+Hold buffers                     2,482               617                 790                 1,000
+Clock-tree buffers               1,323               1,189               1,222
+Clock gates                      212                 230                 230
+Sign-off clock skew figure       199.6 ps            39.9 ps             45.1 ps
+SLVT share                       16.2%               3.4%                17.0%               28%
+Static IR drop VDD / VSS         1.90% / 0.78%       1.71% / 0.70%       1.90% / 0.77%
+Spare check, farthest cell       92.77 um            passes              93.34 um            100 um
+Synthesized cells                59,609              60,801              61,698
+Placed cells                     68,003              66,911              68,241
+Utilization (sign-off)           60.8%               60.2%               60.6%
+Signal wire                      444,920 um          449,030 um          469,364 um
+DRC and router violations        0 and 0             0 and 0             0 and 0
+Lines and branches covered       99.8% and 99.7%     99.8% and 99.7%     99.8% and 99.7%
+Mutants caught                   29/30, 17/20        29/30, 15/20        29/30, 15/20
+Steps per cycle, capacity        1.0004, 475.48      1.0004, 425.34      1.0004, 475.48 Mb/s 1.0, 475 Mb/s
+===============================  ==================  ==================  ==================  ============
+
+Against release 1.3, release 1.6 takes 1.58 mW off outside the RAMs: the
+clock tree 1.16 mW, the gated registers' clock pins 0.40 mW, the hold
+buffers 0.14 mW, against 0.15 mW more in the gains enables' logic. The
+worst state loop keeps +74.3 ps (state 13), 54 ps under release 1.3's,
+since release 1.3 repaired setup to 70 ps and release 1.6 to 10 ps, and
+the worst setup path of the layout is a gains enable, +52.7 ps at the
+sign-off and +38.7 ps on the layout's own extraction. Hold at FF is
++7.6 ps. The power goal is met by 0.21 mW.
 
 8 Closed and open
 =================
@@ -528,6 +620,18 @@ Closed for release 1.5:
   state loop and every gate enable positive, the spare check and every own
   check passing (section 6).
 
+Closed for release 1.6:
+
+- Release 1.5's design at the 950 MHz grade, signed off with the frozen
+  check on release 1.0's boundary: 69.36 mW at the workload (goal 69.57,
+  12.04 mW outside the RAMs against release 1.3's 13.62), cell area
+  10,073.5 um2 (goal 10,131.7), hold at FF +7.6 ps (goal +4.4), 790 hold
+  buffers (budget 1,000), setup at SS +38.7 ps by the own check (at least
+  +20), every state loop and every gate enable positive at 1.052 ns, SLVT
+  17.0% (at most 28%), the same RAM places, the spare check and every own
+  check passing, 475.48 Mb/s at 1.0004 steps per cycle (section 7, R34).
+  No RTL change was needed.
+
 Open, or resting on estimates:
 
 - Release 1.4's power at the workload is 63.17 mW against its goal of
@@ -546,6 +650,15 @@ Open, or resting on estimates:
   layout: two trial placements of the same netlist, with and without hold
   cells barred at placement, differed by 345 clock-tree buffers and
   0.33 mW of tree power (run record R29 to R32, section 4).
+- Release 1.6 passes the spare check at 93.34 um against 100 um only
+  because its placement at a density of 0.58 leaves the tile east of the
+  sample RAMs to the state array, as release 1.3's did. At release 1.2's
+  0.62, and at 0.59, 0.60 and 0.66, the pilot estimator took that tile
+  and the ``smp_ready`` buffer in the RAM channel was 100.8 to 102.3 um
+  from a spare; a later netlist of the grade may meet the same miss (run
+  record R33 to R35, section 7). Its power margin is 0.21 mW, its worst
+  state loop +74.3 ps (release 1.3: +128.6 ps) and its hold at FF +7.6 ps
+  (release 1.3: +10.5 ps).
 - Release 1.5's scan chains follow its own placement, so tester patterns of
   earlier releases do not apply, and its spare stage placed 79 groups where
   release 1.2 has 81, since the plan follows the placement.
@@ -605,8 +718,8 @@ Open, or resting on estimates:
 9 Hand-off
 ==========
 
-An integrator builds the hand-off set of release 1.0, 1.1, 1.2, 1.3, 1.4
-or 1.5 from a clean checkout with::
+An integrator builds the hand-off set of release 1.0, 1.1, 1.2, 1.3, 1.4,
+1.5 or 1.6 from a clean checkout with::
 
     make signoff
     make handoff
@@ -626,8 +739,12 @@ or 1.5 from a clean checkout with::
     make r15-signoff
     make handoff RELEASE=1.5
 
+    make r16-signoff
+    make handoff RELEASE=1.6
+
 ``build/handoff`` (``build/handoff-1.1``, ``build/handoff-1.2``,
-``build/handoff-1.3``, ``build/handoff-1.4``, ``build/handoff-1.5``) then
+``build/handoff-1.3``, ``build/handoff-1.4``, ``build/handoff-1.5``,
+``build/handoff-1.6``) then
 holds the GDS, the LEF abstract, the Liberty views at SS and FF, the
 netlist, the SPEF (nominal extraction, the kit's one set), the plain SDC of
 each mode, the south pin order and a manifest with each file's SHA-256, the
@@ -636,16 +753,16 @@ reads into a plain timing session with no warning and gives the layout's
 worst setup and hold slack of its mode within 5 ps, once the router's delay
 for inputs that switch together is taken out of the layout's figure. The
 set's ``logs/layout_timing.txt`` gives each figure with and without that
-delay, which a plain timer does not model. Release 1.2's to 1.5's sets also
+delay, which a plain timer does not model. Release 1.2's to 1.6's sets also
 hold ``stcd_spares.txt``, every spare's name, kind, cell, group and place;
-release 1.3's ``stcd_func.sdc`` is the grade's, at 1.052 ns. The STCD
+release 1.3's and 1.6's ``stcd_func.sdc`` is the grade's, at 1.052 ns. The STCD
 integration notes give the boundary timing, the abstract, the supply straps,
 the scan chains and the spares.
 
 10 Make targets and pictures
 ============================
 
-The make targets of releases 1.0 to 1.5 are listed below. The landing
+The make targets of releases 1.0 to 1.6 are listed below. The landing
 test, ``make test``, is given in the README.
 
 ============================  ==============================================================
@@ -709,6 +826,20 @@ Target                        Result
 ``make r15-enable-paths``     the worst path into each new gate's enable
 ``make r15-exact-long``       the exact run at 4,096 frames on release 1.5
 ``make r15-picture``          release 1.5's pictures in ``doc/``
+``make r16``                  release 1.6's layout, GDS and views in ``build/r16``
+``make r16-signoff``          release 1.0's layout and release 1.6 rebuilt, the sign-off run
+                              on ``signoff/stcd_r16.toml``, then the own checks on release
+                              1.6 (``make r16-own-checks``)
+``make r16-test``             release 1.6's design description and testbench (CI)
+``make r16-rtl-same``         release 1.6's source against release 1.5's (CI, with its
+                              altered copy, ``make r16-rtl-same-bad``)
+``make r16-place-report``     the placed layout at SS: failing endpoints by class, the state
+                              loops and every gate enable (also ``make r16-cts-report``)
+``make r16-enable-paths``     every gate enable against its gate's clock on the final layout,
+                              and at 0.952 ns, where it must fail (``make r16-enable-paths-bad``)
+``make r16-cell-kinds``       cells by kind of releases 1.3, 1.5 and 1.6's final layouts
+``make r16-exact-long``       the exact run at 4,096 frames on release 1.6
+``make r16-picture``          release 1.6's pictures in ``doc/``
 ============================  ==============================================================
 
 The pictures of each release are listed below. Release 1.0's floorplan
@@ -724,4 +855,5 @@ Release  Pictures                                                Target
 1.3      ``doc/floorplan_g950.png``, ``doc/layout_g950.png``     ``make g950-picture``
 1.4      ``doc/floorplan_r14.png``, ``doc/layout_r14.png``       ``make r14-picture``
 1.5      ``doc/floorplan_r15.png``, ``doc/layout_r15.png``       ``make r15-picture``
+1.6      ``doc/floorplan_r16.png``, ``doc/layout_r16.png``       ``make r16-picture``
 =======  ======================================================  ======================

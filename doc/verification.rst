@@ -153,7 +153,12 @@ same checks on the grade's layout and copy, the state-loop, Vt and clock
 checks with the grade's constraints, so that the loop check reads its
 period of 1.052 ns. On release 1.4, ``make r14-signoff`` runs release 1.2's
 checks on the new layout and three of its own: the hold-buffer budget,
-the setup margin at SS and the RAM places.
+the setup margin at SS and the RAM places. On release 1.6, ``make
+r16-signoff`` runs release 1.5's checks on its copy and layout at the
+grade's constraints: the state-loop, enable, Vt, clock, spare, hold-budget,
+setup-margin and RAM checks on the final layout, the setup margin at
+1.052 ns, and the scan flush, four-state reset, LMS update, gate check,
+netlist X check, equivalence and gate proof on its copy and netlist.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -226,6 +231,16 @@ Check                           Content                                         
                                 k-induction on the state array; resets last two     ``bad``
                                 edges; fails on a reload flag that misses a delay
                                 move and on a one-flop release
+``r16-rtl-same``                release 1.6's sources equal release 1.5's patched   ``.ci/run``,
+                                copy file by file (release 1.6 has no patch); fails ``make r16-rtl-same-bad``
+                                on a copy with one line added to the ACS
+``r16-check-setup``             release 1.6's final layout at least +20 ps at SS    ``make r16-signoff``,
+                                in each mode at 1.052 ns; fails on the same layout  ``make r16-check-setup-``
+                                timed at 0.952 ns                                   ``bad``
+``r16-enable-paths``            every one of the 230 gates' enables meets its       ``make r16-signoff``,
+                                gate's clock at SS on the final layout, with the    ``make r16-enable-paths-``
+                                new gates' groups summed up; fails on the same      ``bad``
+                                layout timed at 0.952 ns (16 gains enables short)
 ==============================  ==================================================  ======================
 
 ``make hold-classes`` is a report, not a check. It counts the hold buffers

@@ -46,6 +46,8 @@ R29  7567cd6    hand-off 1.4   --        --        --         --        --   -- 
 R30  work tree  trials         +42.8     0         +10.1      0         --   16,982 um2  ``r29_release15.rst``
 R31  9be69a9    sign-off PASS  +51.8     0         +8.9       0         0    16,982 um2  ``r29_release15.rst``
 R32  6aa7a14    sign-off PASS  +51.8     0         +8.9       0         0    16,982 um2  ``r29_release15.rst``
+R33  work tree  trials         +38.7     0         +10.0      0         --   17,096 um2  ``r33_release16.rst``
+R34  9b51d2c    sign-off PASS  +52.7     0         +7.6       0         0    17,096 um2  ``r33_release16.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -97,6 +99,13 @@ finish stage), R31 ran ``make r15-signoff`` from a clean checkout with
 failed on the equivalence check's bad input of that commit alone, and R32
 ran it from a clean checkout of the commit that holds those rows, with the
 same layout and figures.
+R33 to R35 are release 1.6, the 950 MHz grade of release 1.5: R33 reported
+release 1.5's design placed at the grade's constraints and judged eight
+trial layouts (its row gives the chosen trial's own figures after the
+finish stage: the own setup check, the flow's hold at FF, global route's
+overflow), R34 ran ``make r16-signoff`` from a clean checkout with
+``--record``, whose figures are the rows ``stcd_r16``, and R35 runs it from
+a clean checkout of the commit that holds those rows.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off

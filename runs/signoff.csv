@@ -101,3 +101,20 @@ stcd_r15,setup_slack_ns,0.051824
 stcd_r15,synth_cells,60801
 stcd_r15,timed_endpoints,45692
 stcd_r15,wire_length_um,449030
+stcd_r16,bench_capacity_mbps,475.48
+stcd_r16,bench_steps_per_cycle,1.0004
+stcd_r16,bench_traffic_end_ns,24951.9
+stcd_r16,bench_traffic_start_ns,6455.2
+stcd_r16,cell_area_um2,10073.5
+stcd_r16,core_area_um2,28407.7
+stcd_r16,die_area_um2,29914.2
+stcd_r16,excepted_endpoints,3082
+stcd_r16,exceptions,15
+stcd_r16,hold_slack_ns,0.007617
+stcd_r16,max_delays_ns,31.052
+stcd_r16,period_ns,1.052
+stcd_r16,power_mw,69.3607
+stcd_r16,setup_slack_ns,0.052653
+stcd_r16,synth_cells,61698
+stcd_r16,timed_endpoints,45692
+stcd_r16,wire_length_um,469364
