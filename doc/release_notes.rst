@@ -489,10 +489,15 @@ release 1.6's own (``flow/r16_settings.tcl``), each with its reason:
 start, and release 1.6, runs the sign-off command on
 ``signoff/stcd_r16.toml`` (the grade's locked limits, release 1.5's
 ``[frozen]`` table, and the goals below) and every own check on the new
-layout. One ``make r16-signoff`` from a clean checkout of 9b51d2c with
-``--record`` gave **SIGNOFF PASS**: 28 checks passed, the frozen check and
-the three goals among them, and the own checks passed (run R34, DEF MD5
-``09e7608d...``). The table compares release 1.6 with release 1.3, the
+layout. Release 1.6 is commit 2515e4c. One ``make r16-signoff`` from a
+clean checkout of it, with an empty ``build/``, gave **SIGNOFF PASS** on
+release 1.6's configuration: 29 checks passed, the frozen check, the three
+goals and the record of R34's figures among them, and every own check
+passed on the new layout (run R35, 68 minutes, DEF MD5 ``09e7608d...``).
+R34, the same target from a clean checkout of 9b51d2c with ``--record``,
+gave the same verdict, layout and figures. ``make handoff RELEASE=1.6`` in
+R34's clone wrote the set with its spare map and manifest. Releases 1.0 to
+1.5 were rebuilt with the DEFs of R09, R15, R20, R23, R28 and R32 by MD5. The table compares release 1.6 with release 1.3, the
 grade it replaces, and release 1.5, its design at 850 MHz.
 
 ===============================  ==================  ==================  ==================  ============

@@ -23,9 +23,11 @@ R33   work tree on   report at placement on release 1.2's density: no    --
 R34   9b51d2c,       **SIGNOFF PASS**, 28 checks passed, the frozen      65 min
       clean clone    check and the three goals among them; the own
                      checks of section 4
-R35   the commit     the same target from a clean clone of the commit    see below
-      with R34's     that holds R34's figures, so that the ``record``
-      rows           check compares them
+R35   2515e4c,       **SIGNOFF PASS**, 29 checks passed, the frozen      68 min
+      clean clone    check, the three goals and the record of R34's
+                     figures among them; every own check passed, the
+                     enable check's bad input among them; R34's layout
+                     by MD5
 ====  =============  ==================================================  ==========
 
 R34 ran ``make r16-signoff SIGNOFF_ARGS="--record -j 8" THREADS=8`` from a
@@ -218,6 +220,13 @@ and the worst state loop +66.6 ps (state 13).
 4 R34: sign-off and own checks
 ==============================
 
+R35 ran ``make r16-signoff SIGNOFF_ARGS="-j 8" THREADS=8`` from a clean
+clone of 2515e4c, which holds R34's figures as rows ``stcd_r16``: the same
+DEF by MD5 (``09e7608d...``), the same figures, **SIGNOFF PASS** with 29
+checks passed, ``record`` among them, and every own check passing. In the
+working folder, ``make r16-exact-long`` decoded 4,096 frames with 0 errors
+(548 readbacks checked).
+
 The lines of R34's sign-off:
 
 .. code-block:: text
@@ -249,7 +258,7 @@ by ``make r16-signoff`` after the sign-off command):
                               the same layout at 0.952 ns fails (-61.3 ps)
    ram_places: PASS           8 RAMs where release 1.0's layout has them; the flipped copy fails
    enable_paths: PASS         every gate enable meets its gate's clock, worst +38.7 ps
-                              (added after R34: the same layout at 0.952 ns fails, 16 gains
+                              (from R35 on, the same layout at 0.952 ns must fail: 16 gains
                               enables with negative slack, make r16-enable-paths-bad)
    scan flush, four-state reset, LMS update (268,435,456 values at 16 states, 134,217,728
      at 8, none differing from the model), gate check and its held-open copy, netlist X

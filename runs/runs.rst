@@ -48,6 +48,7 @@ R31  9be69a9    sign-off PASS  +51.8     0         +8.9       0         0    16,
 R32  6aa7a14    sign-off PASS  +51.8     0         +8.9       0         0    16,982 um2  ``r29_release15.rst``
 R33  work tree  trials         +38.7     0         +10.0      0         --   17,096 um2  ``r33_release16.rst``
 R34  9b51d2c    sign-off PASS  +52.7     0         +7.6       0         0    17,096 um2  ``r33_release16.rst``
+R35  2515e4c    sign-off PASS  +52.7     0         +7.6       0         0    17,096 um2  ``r33_release16.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -104,8 +105,9 @@ release 1.5's design placed at the grade's constraints and judged eight
 trial layouts (its row gives the chosen trial's own figures after the
 finish stage: the own setup check, the flow's hold at FF, global route's
 overflow), R34 ran ``make r16-signoff`` from a clean checkout with
-``--record``, whose figures are the rows ``stcd_r16``, and R35 runs it from
-a clean checkout of the commit that holds those rows.
+``--record``, whose figures are the rows ``stcd_r16``, and R35 ran it from
+a clean checkout of the commit that holds those rows, with the same layout
+and figures.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
