@@ -57,7 +57,7 @@ endef
 
 r15-check-gates: $(R15_DESIGN)
 	@$(gate_groups_known)
-	@echo "Gate check: release 1.5 source, groups $(R15_GATE_GROUPS), tests $(R15_GATE_TESTS)"
+	@echo "Gate check: release $(R15_RELEASE) source, groups $(R15_GATE_GROUPS), tests $(R15_GATE_TESTS)"
 	@$(call gate_check,$(R15_GATE_DIR)/good,$(R15_SRC_DIR),$(R15_GATE_TESTS)); \
 	    if [ $$status -eq 0 ]; then echo "r15-check-gates: PASS"; \
 	    else echo "r15-check-gates: FAIL, see $(R15_GATE_DIR)/good"; fi; exit $$status

@@ -13,7 +13,7 @@ R16_GATE_DIR := $(R16_DIR)/gate_check
 
 r16-check-gates: $(R16_DESIGN)
 	@$(gate_groups_known)
-	@echo "Gate check: release 1.6 source, groups $(R15_GATE_GROUPS), tests $(R15_GATE_TESTS)"
+	@echo "Gate check: release $(R16_RELEASE) source, groups $(R15_GATE_GROUPS), tests $(R15_GATE_TESTS)"
 	@$(call gate_check,$(R16_GATE_DIR)/good,$(R16_SRC_DIR),$(R15_GATE_TESTS)); \
 	    if [ $$status -eq 0 ]; then echo "r16-check-gates: PASS"; \
 	    else echo "r16-check-gates: FAIL, see $(R16_GATE_DIR)/good"; fi; exit $$status
