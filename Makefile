@@ -19,6 +19,7 @@ include tools/r15_checks.mk
 include flow/r15_proof.mk
 include flow/r16.mk
 include tools/r16_checks.mk
+include flow/r17.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml

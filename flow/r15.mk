@@ -8,40 +8,48 @@
 # 1.4's tree, repair and router settings and release 1.5's own
 # (flow/r15_settings.tcl).  Releases 1.0 to 1.4 build as before.
 
-R15_DIR ?= $(BUILD)/r15
+R15_DIR     ?= $(BUILD)/r15
+R15_RELEASE ?= 1.5
 
 # ------------------------------------------------------------------
 # Source copy and design description
 # ------------------------------------------------------------------
 
-# Release 1.1's patched copy with release 1.5's patch on top, and the
+# Release 1.1's patched copy with release 1.5's patch on top (and
+# further patches of a later release in R15_PATCHES, in order), and the
 # design description of release 1.4's copy (release 1.1's bench list)
 # pointed at it.
 R15_PATCH   ?= eco/stcd_r15.patch
+R15_PATCHES ?= $(R15_PATCH)
 R15_SRC_DIR := $(R15_DIR)/src
 R15_DESIGN  := $(R15_SRC_DIR)/design.json
 
 $(R15_DIR)/source.md5: $(ECO1_DESIGN) FORCE
-	$(call stamp,$@,$(ECO1_DESIGN) $(ECO1_PATCH) $(R15_PATCH) scripts/eco_design.py flow/r15.mk \
+	$(call stamp,$@,$(ECO1_DESIGN) $(ECO1_PATCH) $(R15_PATCHES) scripts/eco_design.py flow/r15.mk \
 	    $(shell find $(ECO1_SRC_DIR) -type f 2>/dev/null | sort),)
 
 $(R15_DESIGN): $(R15_DIR)/source.md5
-	@test -s $(R15_PATCH) || { echo "Release 1.5 source: no $(R15_PATCH)"; exit 1; }
-	@echo "Release 1.5 source: $(R15_PATCH) on a copy of release 1.1's patched source"
+	@for patch in $(R15_PATCHES); do \
+	    test -s $$patch || { echo "Release $(R15_RELEASE) source: no $$patch"; exit 1; }; \
+	done
+	@echo "Release $(R15_RELEASE) source: $(R15_PATCHES) on a copy of release 1.1's patched source"
 	@rm -rf $(R15_SRC_DIR)
 	@mkdir -p $(R15_SRC_DIR)
 	@cp -a $(filter-out $(ECO1_DESIGN),$(wildcard $(ECO1_SRC_DIR)/*)) $(R15_SRC_DIR)/
-	@patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(R15_SRC_DIR) \
-	    < $(R15_PATCH) > $(R15_DIR)/patch.log 2>&1 \
-	    || { cat $(R15_DIR)/patch.log; echo "Release 1.5 source: $(R15_PATCH) does not apply"; \
-	         rm -rf $(R15_SRC_DIR); exit 1; }
+	@rm -f $(R15_DIR)/patch.log
+	@for patch in $(R15_PATCHES); do \
+	    patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(R15_SRC_DIR) \
+	        < $$patch >> $(R15_DIR)/patch.log 2>&1 \
+	        || { cat $(R15_DIR)/patch.log; echo "Release $(R15_RELEASE) source: $$patch does not apply"; \
+	             rm -rf $(R15_SRC_DIR); exit 1; }; \
+	done
 	@! find $(R15_SRC_DIR) -name '*.rej' | grep -q . \
-	    || { echo "Release 1.5 source: rejected hunks"; rm -rf $(R15_SRC_DIR); exit 1; }
+	    || { echo "Release $(R15_RELEASE) source: rejected hunks"; rm -rf $(R15_SRC_DIR); exit 1; }
 	@awk '/^diff --git / { keep = ($$3 == "a/$(DESIGN_JSON)") } keep' $(ECO1_PATCH) > $(R15_DIR)/design_json.patch
 	@cp $(DESIGN_JSON) $(R15_DIR)/design_patched.json
 	@patch --forward --fuzz=0 --batch --no-backup-if-mismatch $(R15_DIR)/design_patched.json \
 	    < $(R15_DIR)/design_json.patch > $(R15_DIR)/design_patch.log 2>&1 \
-	    || { cat $(R15_DIR)/design_patch.log; echo "Release 1.5 source: $(ECO1_PATCH) does not apply to $(DESIGN_JSON)"; exit 1; }
+	    || { cat $(R15_DIR)/design_patch.log; echo "Release $(R15_RELEASE) source: $(ECO1_PATCH) does not apply to $(DESIGN_JSON)"; exit 1; }
 	@$(PYTHON_EXE) scripts/eco_design.py --design $(R15_DIR)/design_patched.json --copy $(R15_SRC_DIR) --out $@.tmp
 	@mv -f $@.tmp $@
 
@@ -67,7 +75,7 @@ r15-synth: $(R15_SYNTH_DIR)/done.md5
 .PHONY: r15-synth-cells
 r15-synth-cells: r15-synth eco1-synth
 	@$(PYTHON_EXE) scripts/netlist_cells.py --lib $(SLOW_LIBS) \
-	    --netlist 1.1=$(ECO1_NETLIST) 1.5=$(R15_NETLIST)
+	    --netlist 1.1=$(ECO1_NETLIST) $(R15_RELEASE)=$(R15_NETLIST)
 
 # ------------------------------------------------------------------
 # Layout
@@ -126,9 +134,12 @@ r15: r15-synth $(R15_SETTINGS)
 	@$(R15_MAKE) views
 
 # The hand-off set of release 1.5 (make handoff RELEASE=1.5) takes the
-# final layout that make r15 built.
+# final layout that make r15 built.  Inside the release's own layout
+# make these are the stages' own targets.
+ifneq ($(abspath $(R15_DIR)),$(abspath $(BUILD)))
 $(R15_FINAL_DB) $(R15_GDS) $(R15_VIEWS):
-	@test -s $@ || { echo "Release 1.5: no $@, run make r15"; exit 1; }
+	@test -s $@ || { echo "Release $(R15_RELEASE): no $@, run its layout (make r15 for release 1.5)"; exit 1; }
+endif
 
 r15-hold-classes: r15-synth $(R15_SETTINGS)
 	@$(R15_MAKE) hold-classes
@@ -156,7 +167,7 @@ r15-reports: r15-finish
 r15-cell-kinds:
 	@$(PYTHON_EXE) scripts/cell_kinds.py --lef $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
 	    --def 1.2=$(R12_FINAL_DIR)/$(DESIGN_NAME).def 1.4=$(R14_FINAL_DIR)/$(DESIGN_NAME).def \
-	          1.5=$(R15_FINAL_DIR)/$(DESIGN_NAME).def
+	          $(R15_RELEASE)=$(R15_FINAL_DIR)/$(DESIGN_NAME).def
 
 # The worst paths into the enables of release 1.5's clock gates, each
 # against its gate's clock, at SS in the functional mode
@@ -249,15 +260,16 @@ r15-lms-check: $(R15_DESIGN)
 	done
 
 # The exact run of release 1.1, long form, on release 1.5's copy
+R15_EXACT_NAME = long$(subst .,,$(R15_RELEASE))
 R15_SIM_LIST = $(addprefix $(R15_SRC_DIR)/,$(shell grep -v '^//' $(ECO1_SRC_DIR)/tb/sim.f))
 
 r15-exact-long: $(R15_DESIGN)
-	@echo "Exact run, long form, release 1.5"
-	@$(call exact_run,long15,$(R15_SIM_LIST),$(EXACT_LONG)); \
-	    if grep -q "^BENCH PASS" $(EXACT_DIR)/long15.run.log \
-	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/long15.run.log; then \
-	        echo "Exact run: PASS on release 1.5"; \
-	    else echo "Exact run: FAIL on release 1.5"; exit 1; fi
+	@echo "Exact run, long form, release $(R15_RELEASE)"
+	@$(call exact_run,$(R15_EXACT_NAME),$(R15_SIM_LIST),$(EXACT_LONG)); \
+	    if grep -q "^BENCH PASS" $(EXACT_DIR)/$(R15_EXACT_NAME).run.log \
+	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/$(R15_EXACT_NAME).run.log; then \
+	        echo "Exact run: PASS on release $(R15_RELEASE)"; \
+	    else echo "Exact run: FAIL on release $(R15_RELEASE)"; exit 1; fi
 
 # Release 1.4's budget, margin and RAM checks on release 1.5's layout
 r15-check-hold-buffers: r15-hold-classes
@@ -320,17 +332,18 @@ r15-own-checks: r15-check-floorplan r15-check-loops r15-check-vt r15-check-clock
 # ------------------------------------------------------------------
 
 R15_SIGNOFF_CONFIG := signoff/stcd_r15.toml
+R15_SIGNOFF_OUT    := $(SIGNOFF_OUT)/r15
 
 .PHONY: r15-test r15-signoff
 
 # The landing test of release 1.5's copy: its design description and
 # testbench runs
 r15-test: $(R15_DESIGN)
-	signoff run $(R15_SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/r15-test
+	signoff run $(R15_SIGNOFF_CONFIG) --only design,bench --out $(R15_SIGNOFF_OUT)-test
 
 # Release 1.0's layout, the frozen check's start, and release 1.5 from a
 # clean checkout, the sign-off command on release 1.5's configuration,
 # then the own checks on its layout, whatever the command's verdict
 r15-signoff: finish r15
-	signoff run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/r15; status=$$?; \
+	signoff run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(R15_SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) --no-print-directory r15-own-checks || status=1; exit $$status

@@ -10,7 +10,8 @@
 # under release 1.4's and 1.5's settings and release 1.6's own
 # (flow/r16_settings.tcl).  Releases 1.0 to 1.5 build as before.
 
-R16_DIR ?= $(BUILD)/r16
+R16_DIR     ?= $(BUILD)/r16
+R16_RELEASE ?= 1.6
 
 # ------------------------------------------------------------------
 # Source copy and design description
@@ -34,14 +35,14 @@ $(R16_DESIGN): $(R16_DIR)/source.md5
 	@mkdir -p $(R16_SRC_DIR)
 	@cp -a $(filter-out $(R15_DESIGN),$(wildcard $(R15_SRC_DIR)/*)) $(R16_SRC_DIR)/
 	@if [ -s $(R16_PATCH) ]; then \
-	    echo "Release 1.6 source: $(R16_PATCH) on a copy of release 1.5's patched source"; \
+	    echo "Release $(R16_RELEASE) source: $(R16_PATCH) on a copy of release $(R15_RELEASE)'s patched source"; \
 	    patch -p1 --forward --fuzz=0 --batch --no-backup-if-mismatch -d $(R16_SRC_DIR) \
 	        < $(R16_PATCH) > $(R16_DIR)/patch.log 2>&1 \
-	        || { cat $(R16_DIR)/patch.log; echo "Release 1.6 source: $(R16_PATCH) does not apply"; \
+	        || { cat $(R16_DIR)/patch.log; echo "Release $(R16_RELEASE) source: $(R16_PATCH) does not apply"; \
 	             rm -rf $(R16_SRC_DIR); exit 1; }; \
 	    ! find $(R16_SRC_DIR) -name '*.rej' | grep -q . \
-	        || { echo "Release 1.6 source: rejected hunks"; rm -rf $(R16_SRC_DIR); exit 1; }; \
-	else echo "Release 1.6 source: release 1.5's patched source, no patch of its own"; fi
+	        || { echo "Release $(R16_RELEASE) source: rejected hunks"; rm -rf $(R16_SRC_DIR); exit 1; }; \
+	else echo "Release $(R16_RELEASE) source: release $(R15_RELEASE)'s patched source, no patch of its own"; fi
 	@$(PYTHON_EXE) scripts/eco_design.py --design $(R15_DIR)/design_patched.json --copy $(R16_SRC_DIR) \
 	    --period clk=$(R16_PERIOD_NS) --sdc $(SDC_RELEASE)=$(G950_SDC) --out $@.tmp
 	@mv -f $@.tmp $@
@@ -68,7 +69,7 @@ r16-synth: $(R16_SYNTH_DIR)/done.md5
 .PHONY: r16-synth-cells
 r16-synth-cells: r16-synth
 	@$(PYTHON_EXE) scripts/netlist_cells.py --lib $(SLOW_LIBS) \
-	    --netlist 1.3=$(G950_NETLIST) 1.5=$(R15_NETLIST) 1.6=$(R16_NETLIST)
+	    --netlist 1.3=$(G950_NETLIST) $(R15_RELEASE)=$(R15_NETLIST) $(R16_RELEASE)=$(R16_NETLIST)
 
 # ------------------------------------------------------------------
 # Layout
@@ -128,9 +129,12 @@ r16: r16-synth $(R16_SETTINGS)
 	@$(R16_MAKE) views
 
 # The hand-off set of release 1.6 (make handoff RELEASE=1.6) takes the
-# final layout that make r16 built.
+# final layout that make r16 built.  Inside the release's own layout
+# make these are the stages' own targets.
+ifneq ($(abspath $(R16_DIR)),$(abspath $(BUILD)))
 $(R16_FINAL_DB) $(R16_GDS) $(R16_VIEWS):
-	@test -s $@ || { echo "Release 1.6: no $@, run make r16"; exit 1; }
+	@test -s $@ || { echo "Release $(R16_RELEASE): no $@, run its layout (make r16 for release 1.6)"; exit 1; }
+endif
 
 r16-hold-classes: r16-synth $(R16_SETTINGS)
 	@$(R16_MAKE) hold-classes
@@ -192,8 +196,8 @@ r16-reports: r16-finish
 
 r16-cell-kinds:
 	@$(PYTHON_EXE) scripts/cell_kinds.py --lef $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
-	    --def 1.3=$(G950_FINAL_DIR)/$(DESIGN_NAME).def 1.5=$(R15_FINAL_DIR)/$(DESIGN_NAME).def \
-	          1.6=$(R16_FINAL_DIR)/$(DESIGN_NAME).def
+	    --def 1.3=$(G950_FINAL_DIR)/$(DESIGN_NAME).def $(R15_RELEASE)=$(R15_FINAL_DIR)/$(DESIGN_NAME).def \
+	          $(R16_RELEASE)=$(R16_FINAL_DIR)/$(DESIGN_NAME).def
 
 # Every clock gate's enable against the gate's own clock at SS, with
 # the new gates' groups summed up
@@ -299,15 +303,16 @@ r16-lms-check: $(R16_DESIGN)
 
 # The exact run of release 1.1, long form, on release 1.6's copy at the
 # grade's period
+R16_EXACT_NAME = long$(subst .,,$(R16_RELEASE))
 R16_SIM_LIST = $(addprefix $(R16_SRC_DIR)/,$(shell grep -v '^//' $(R16_SRC_DIR)/tb/sim.f 2>/dev/null))
 
 r16-exact-long: $(R16_DESIGN)
-	@echo "Exact run, long form, release 1.6"
-	@$(call exact_run,long16,$(R16_SIM_LIST),+test=exact +sets=256 +step_high=7 +period_ns=$(R16_PERIOD_NS)); \
-	    if grep -q "^BENCH PASS" $(EXACT_DIR)/long16.run.log \
-	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/long16.run.log; then \
-	        echo "Exact run: PASS on release 1.6"; \
-	    else echo "Exact run: FAIL on release 1.6"; exit 1; fi
+	@echo "Exact run, long form, release $(R16_RELEASE)"
+	@$(call exact_run,$(R16_EXACT_NAME),$(R16_SIM_LIST),+test=exact +sets=256 +step_high=7 +period_ns=$(R16_PERIOD_NS)); \
+	    if grep -q "^BENCH PASS" $(EXACT_DIR)/$(R16_EXACT_NAME).run.log \
+	        && ! grep -q "^BENCH FAIL" $(EXACT_DIR)/$(R16_EXACT_NAME).run.log; then \
+	        echo "Exact run: PASS on release $(R16_RELEASE)"; \
+	    else echo "Exact run: FAIL on release $(R16_RELEASE)"; exit 1; fi
 
 # Hold-buffer budget, setup margin at the grade's period and RAM places
 r16-check-hold-buffers: r16-hold-classes
@@ -366,9 +371,9 @@ r16-check-rams-bad: r16-finish finish
 # 1.5's gate check and gate proof serve both.
 .PHONY: r16-rtl-same r16-rtl-same-bad
 r16-rtl-same: $(R16_DESIGN)
-	@if [ -s $(R16_PATCH) ]; then echo "r16-rtl-same: $(R16_PATCH) stands, run release 1.6's own checks"; exit 1; fi
+	@if [ -s $(R16_PATCH) ]; then echo "r16-rtl-same: $(R16_PATCH) stands, run release $(R16_RELEASE)'s own checks"; exit 1; fi
 	@diff -r -x design.json $(R15_SRC_DIR) $(R16_SRC_DIR) > $(R16_DIR)/rtl_same.log 2>&1 \
-	    && echo "r16-rtl-same: PASS, $(R16_SRC_DIR) holds release 1.5's sources unchanged" \
+	    && echo "r16-rtl-same: PASS, $(R16_SRC_DIR) holds release $(R15_RELEASE)'s sources unchanged" \
 	    || { head $(R16_DIR)/rtl_same.log; echo "r16-rtl-same: FAIL"; exit 1; }
 
 # The same comparison on a copy with one line of the ACS added, which
@@ -451,17 +456,18 @@ r16-own-checks: r16-check-floorplan r16-check-loops r16-check-vt r16-check-clock
 # ------------------------------------------------------------------
 
 R16_SIGNOFF_CONFIG := signoff/stcd_r16.toml
+R16_SIGNOFF_OUT    := $(SIGNOFF_OUT)/r16
 
 .PHONY: r16-test r16-signoff
 
 # The landing test of release 1.6's copy: its design description and
 # testbench runs at the grade's period
 r16-test: $(R16_DESIGN)
-	signoff run $(R16_SIGNOFF_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/r16-test
+	signoff run $(R16_SIGNOFF_CONFIG) --only design,bench --out $(R16_SIGNOFF_OUT)-test
 
 # Release 1.0's layout, the frozen check's start, and release 1.6 from a
 # clean checkout, the sign-off command on release 1.6's configuration,
 # then the own checks on its layout, whatever the command's verdict
 r16-signoff: finish r16
-	signoff run $(R16_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/r16; status=$$?; \
+	signoff run $(R16_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(R16_SIGNOFF_OUT); status=$$?; \
 	    $(MAKE) --no-print-directory r16-own-checks || status=1; exit $$status
