@@ -56,7 +56,8 @@ Mutants caught              26 of 30, 14 of 20   29 of 30, 17 of 20   sign-off
 =============
 
 Release 1.1's RTL and model decode every noiseless frame of the study and
-of the testbench exactly as sent. Release 1.0's
+of the testbench exactly as sent, on channels whose two gains lie 60 to 120
+degrees apart (specification, section 2.3). Release 1.0's
 LMS update rang at step size 6, because the gains are four steps old, and
 was biased at 7 by its arithmetic shift, so about 0.03% of noiseless frames
 lost bits (model study R10). Release 1.1 limits the update's levels to 16 in

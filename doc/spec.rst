@@ -140,7 +140,13 @@ Data bit ``k`` (``k = 0 .. (N - P)/2 - 1``) is carried by steps ``P + 2k`` and
 
 The detector decides all inputs freely and takes the decoded bit as
 ``d(k) = a(P + 2k)`` of the traced path (section 3.6). Each bit is sent by
-both antennas in different steps, which gives the diversity.
+both antennas in different steps, which gives the diversity. When the two
+gains are equal at delay 0, the antennas' pulses are equal, and paths with
+``a`` and ``b`` swapped have equal metrics. Noiseless frames whose two gains
+lie within about 45 degrees of the same or of opposite phase can therefore
+lose bits at every step size, and at equal gains and delay 0 about a quarter
+of their data bits are lost (16 states, ``N = 1,024``, ``P = 64``, gains of
+64 and 64 or -64).
 
 The rotation restarts at every frame: ``t`` is the step index within the
 frame.
@@ -271,8 +277,9 @@ shifted. Both keep the LMS loop of a survivor stable and unbiased:
   and an update is zero only while ``|eS a| < 2^mu``.
 
 The reset value of the step size is 6. Step sizes 6 to 9 decode every
-noiseless frame of the model study (run record R10), while at 4 the loop is
-unstable and at 5 it rings.
+noiseless frame of the model study (run record R10), whose channels have
+gains 60 to 120 degrees apart, while at 4 the loop is unstable and at 5 it
+rings.
 
 3.5 Best state and delay tracker
 --------------------------------

@@ -64,9 +64,10 @@ Run                               Content
                                   COMMIT while frames are buffered, COMMIT one core cycle
                                   before, in and after a marker beat on every lane, COMMIT 0
                                   to 130 cycles into a pilot estimate
-``exact``                         240 noiseless frames on four saturated lanes, new gains and
-                                  delay for every frame, 15 sets covering every N and step
-                                  sizes 6 to 9, new pilot tables in the free bank
+``exact``                         240 noiseless frames on four saturated lanes, new gains (60
+                                  to 120 degrees apart) and delay for every frame, 15 sets
+                                  covering every N and step sizes 6 to 9, new pilot tables in
+                                  the free bank
 ================================  ===========================================================
 
 The COMMIT cases at the end of ``frames`` also run alone as
@@ -250,10 +251,12 @@ endpoint again without them (run record R07).
 4 Known weaknesses
 ==================
 
-- The exact check rests on a finite draw. Release 1.1 decoded every one of
-  280,000 noiseless frames of the model study at step sizes 6 and 7 and
-  21,000 at each of 8 and 9 (run record R10), and the testbench's runs send
-  4,336 such frames through the design. Noiseless frames at step size 5
+- The exact check rests on a finite draw, whose channels have gains 60 to
+  120 degrees apart. Release 1.1 decoded every one of 280,000 noiseless
+  frames of the model study at step sizes 6 and 7 and 21,000 at each of 8
+  and 9 (run record R10), and the testbench's runs send 4,336 such frames
+  through the design. Frames with gains nearer the same or opposite phase
+  can lose bits (specification, section 2.3). Noiseless frames at step size 5
   still lose bits now and then, and at 4 often, so the check covers 6 to 9.
 - The seed delay is an unnormalised correlation peak, so it is one eighth
   off the channel's delay in about half of the frames, and the tracker's
