@@ -136,7 +136,9 @@ Address     Name        Access  Reset    Content
 0x06        KB_LO       rw      0x00     KB [7:0]
 0x07        KB_HI       rw      0x0B     KB [15:8]
 0x08        COMMIT      w       -        any write copies 0x00 to 0x07 into the committed set
-0x09        STATUS      r       0x00     [1:0] pilot bank in use, [7] overrun (cleared when read)
+0x09        STATUS      r       0x00     [1:0] pilot bank in use, [7] overrun, kept by the ring
+                                         station: cleared when read and by a ring reset,
+                                         not by a core reset
 0x10-0x17   PILOT0_A    rw      0x00     bank 0, qA: byte m holds qA[8m+7 .. 8m]
 0x18-0x1F   PILOT0_B    rw      0x00     bank 0, qB
 0x20-0x27   PILOT1_A    rw      0x00     bank 1, qA
@@ -211,7 +213,8 @@ its domain's synchroniser.
 A **core reset** (``rst_n`` low) empties the sample buffer, drops the frame in
 progress and every buffered and chosen frame, clears the output FIFO and the
 readback snapshots and counts, and returns the registers of section 4.2 to
-their reset values. ``smp_ready`` and ``bit_valid`` fall right after the second
+their reset values, except the overrun flag of ``STATUS``, which the ring
+station keeps. ``smp_ready`` and ``bit_valid`` fall right after the second
 rising edge of ``clk`` after ``rst_n`` falls, and no transfer completes from
 the third edge on until the reset ends. A transfer at the first or second edge
 completes normally. Both outputs change only just after an edge of ``clk``.
@@ -219,7 +222,8 @@ After ``rst_n`` rises, the reset ends at the fourth rising edge, and a beat
 can be accepted in the first cycle after that. The ring keeps forwarding bytes
 throughout, and answers accesses for this station with status 1.
 
-A **ring reset** (``ring_rst_n`` low) clears the ring station. ``ring_out_valid``
+A **ring reset** (``ring_rst_n`` low) clears the ring station with its
+overrun flag. ``ring_out_valid``
 falls right after the second rising edge of ``ring_clk`` after ``ring_rst_n``
 falls, and the station forwards and answers nothing until the reset ends, four
 edges after ``ring_rst_n`` rises. A request without a response is dropped. The
