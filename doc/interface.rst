@@ -54,9 +54,10 @@ low only in these cases:
 - during a core reset, as section 6 gives.
 
 ``smp_ready`` does not depend on ``smp_valid`` or ``smp_frame`` in the same
-cycle. Because it is registered, it already falls when one more sample could
-finish the lane's frame, so a lane that pauses one sample short of the end
-holds the bus until its other half is free.
+cycle. Because it is registered, it falls after each cycle in which it was
+high while one more sample could finish the lane's frame. A lane that pauses
+one sample short of the end therefore lets a beat through every other cycle
+until its last sample is taken.
 
 3 Bit bus
 =========

@@ -373,7 +373,9 @@ A marker that comes before sample ``N`` of the frame in progress drops that
 partial frame and restarts in the same half. Samples after ``N``, and samples
 after a core reset, are dropped until the next marker. ``smp_ready`` falls
 only while a lane has finished a frame, or lacks only its last sample, and its
-other half still holds a frame that is not yet processed.
+other half still holds a frame that is not yet processed. While the lane
+lacks only its last sample, it is low every other cycle (interface
+specification, section 2).
 
 With four lanes at 80 Mb/s a lane brings a frame every 5.3125 N cycles and the
 four frames take 4 N steps, so the block is idle a quarter of the time. The
