@@ -452,7 +452,8 @@ or none.
 Every flip-flop is a scan flip-flop. Every register group with an enable is
 clocked through a clock gate whose enable is the group's enable ORed with the
 domain's reset, so a reset always reaches it. The gate's test enable is
-``scan_en``. ``scan_mode`` holds the reset synchronisers transparent.
+``scan_en`` ORed with ``scan_mode`` at the top level. ``scan_mode`` holds the
+reset synchronisers transparent.
 
 8 Floorplan
 ===========
@@ -562,8 +563,9 @@ one frame in nine did.
 Release 1.5 keeps release 1.1's function and cycle behaviour at every port
 and adds clock gates to register groups that release 1.1 clocks at every
 step while their value often stays the same. Each gate is a
-``stcd_clock_gate`` with ``scan_en`` as its test enable, as the others are,
-and each enable is the group's release 1.1 enable ANDed with a condition
+``stcd_clock_gate`` with the others' test enable (``scan_en`` ORed with
+``scan_mode``), and each enable is the group's release 1.1 enable ANDed
+with a condition
 that holds whenever the group's next value can differ from its present one.
 A gated register therefore holds exactly release 1.1's value at every cycle.
 
