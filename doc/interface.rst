@@ -80,7 +80,9 @@ ready, as the STCD detector specification, section 4, gives.
 
 The ring carries bytes, one per ``ring_clk`` cycle with ``ring_in_valid``
 high. A packet is four bytes on consecutive cycles. A cycle without
-``ring_in_valid`` inside a packet drops the bytes received so far.
+``ring_in_valid`` inside a packet ends it. Bytes already passed on leave as
+a shorter packet, which the next station drops. None of the bytes of a
+request for this station leave once its command byte has been seen.
 
 ==========  =============================================================
 Byte        Content
@@ -95,8 +97,8 @@ A request (bit 7 of byte 1 clear) with a hop count other than 0 is forwarded
 with the hop count less one. A response is forwarded unchanged. A request with
 hop count 0 is for this station. The station takes it off the ring, makes the
 access, and sends a response of four bytes: hop count 0, command
-``0x80 | status << 4 | write``, the address, and the read data (for a read)
-or the written data (for a write).
+``0x80 | status << 4 | write``, the address, and the read data (for a read,
+and 0 with status 1 or 2) or the written data (for a write).
 
 =======  ========================================================================
 Status   Meaning
@@ -107,20 +109,24 @@ Status   Meaning
 3        refused (address not mapped, value out of range, pilot bank in use)
 =======  ========================================================================
 
-Forwarded bytes leave two ``ring_clk`` cycles after they arrive, because the
-station reads the command byte before it passes on the hop count. A request
+A byte taken at one ``ring_clk`` edge leaves after the next one, so the next
+station takes it two edges later. The extra cycle lets the station read the
+command byte before it passes on the hop count. A request
 for this station never appears on ``ring_out``. A response is
 sent only between packets. A packet that arrives while a response is being
 sent is held and sent after it, delayed by at most four cycles, and is never
 dropped or reordered. The station takes one request at a time. A request for
-this station that arrives while the previous one has no response yet is
-dropped without a response, and sets the overrun flag of ``STATUS``.
+this station whose last byte arrives before the cycle that sends the last
+byte of the previous response is dropped without a response, and sets the
+overrun flag of ``STATUS``.
 
 4.2 Registers
 -------------
 
-The registers hold 8 bits. Staging registers take writes at once and do not
-act until ``COMMIT`` copies them into the committed set. A lane takes the
+Each register keeps all 8 bits, and only the listed bits act. Staging
+registers take writes at once and do not act until ``COMMIT`` copies them
+into the committed set. A core reset also loads the reset values into the
+committed set. A lane takes the
 committed set at each frame marker and keeps it with that frame for its pilot
 estimate, its recursion and its output. A ``COMMIT`` that is done in the same
 cycle as a marker beat is taken applies to that frame.
@@ -147,10 +153,11 @@ Address     Name        Access  Reset    Content
 0x40-0x7F   READBACK    r       0x00     channel c at 0x40 + 16 c, section 4.3
 ==========  ==========  ======  =======  ==============================================
 
-A write of ``NLEN = 0`` is refused. A ``COMMIT`` is refused when ``PLEN`` is not
-below ``NLEN`` (``P`` would exceed ``N - 64``), and the committed set is then
-unchanged. A write to a pilot bank is refused while a frame that is buffered,
-being estimated or running is tagged with that bank. ``STATUS`` bits 1:0 show
+A write of ``NLEN`` with bits 3:0 at 0 is refused. A ``COMMIT`` is refused when
+``PLEN`` is not below ``NLEN`` (``P`` would exceed ``N - 64``), and the
+committed set is then unchanged. A write to a pilot bank is refused while a
+frame tagged with that bank is being received, buffered, estimated or
+running, from its marker on. A write to a read-only register is refused. ``STATUS`` bits 1:0 show
 which banks are in use. Reads of ``COMMIT`` return 0. An address that is not
 listed is refused, and a read of it returns 0.
 
@@ -161,6 +168,7 @@ Every channel has a snapshot that is captured at the end of each of its
 frames. A read of offset 0 (the frame count) copies the channel's snapshot into
 its holding register and returns the count. Offsets 1 to 12 read the holding
 register, so a read of offsets 0 to 12 in order never mixes two frames.
+Offsets 13 to 15 are not mapped.
 
 =======  ==============  =====================================================
 Offset   Name            Content
@@ -209,7 +217,8 @@ Second request before a response            Dropped, overrun flag set.
 ========
 
 Each reset is asserted asynchronously at its pin and seen by the logic through
-its domain's synchroniser.
+its domain's synchroniser. A pulse shorter than a clock period resets the
+domain in the same way.
 
 A **core reset** (``rst_n`` low) empties the sample buffer, drops the frame in
 progress and every buffered and chosen frame, clears the output FIFO and the

@@ -14,7 +14,8 @@ Two antennas on the aircraft transmit at once, and every receiver channel
 carries the sum of both signals. One STCD serves four receiver channels, one
 frame at a time, at one trellis step per cycle of an 850 MHz core clock. Two
 trellis steps carry one data bit, so a block decodes 425 Mb/s, shared by four
-channels of up to 80 Mb/s each. The chip carries two STCD blocks.
+channels of up to 80 Mb/s each when they use one frame length (section 4).
+The chip carries two STCD blocks.
 
 The block is one flat hard macro on ASAP7 with about 50,000 cells and eight
 single-port SRAMs. Its ports, register ring and resets are given in the
@@ -381,6 +382,13 @@ With four lanes at 80 Mb/s a lane brings a frame every 5.3125 N cycles and the
 four frames take 4 N steps, so the block is idle a quarter of the time. The
 estimate of a frame takes 8 word reads and about 90 cycles, well within the
 shortest frame of 128 steps, so frames follow each other with no gap.
+
+Four lanes at 80 Mb/s are sustained when they use one frame length. Each
+channel holds two frames and one recursion runs at a time, so a lane of short
+frames cannot wait through three long ones. With ``N = 128`` on one lane beside
+1,024 on the other three, each offered at 80 Mb/s, ``smp_ready`` was low about
+a fifth of the time and beats came every 6.75 cycles instead of 5.31, about
+63 Mb/s a lane.
 
 5 Survivor memory
 =================
