@@ -7,15 +7,16 @@
 # collect a layout that is already built without remaking it, give make
 # -o with the full path of the final database (build/final/stcd.odb).
 
-# RELEASE=1.1 collects the layout of ECO 1 (flow/eco1.mk) in place of
-# release 1.0's, into a folder of its own, RELEASE=1.2 the new layout
-# of flow/r12.mk, with the map of its spare cells, and RELEASE=1.3 the
-# 950 MHz grade of flow/g950.mk, with its spare map and its functional
+# RELEASE=1.2 collects the new layout of flow/r12.mk, with the map of
+# its spare cells, into a folder of its own, RELEASE=1.3 the 950 MHz
+# grade of flow/g950.mk, with its spare map and its functional
 # constraints, RELEASE=1.4 the power and hold recovery of flow/r14.mk,
 # with release 1.2's spare map, RELEASE=1.5 the clock-gated respin of
-# flow/r15.mk, with its own spare map, and RELEASE=1.6 the 950 MHz grade
-# of release 1.5 (flow/r16.mk), with its spare map and the grade's
-# functional constraints.
+# flow/r15.mk, with its own spare map, RELEASE=1.6 the 950 MHz grade of
+# release 1.5 (flow/r16.mk), with its spare map and the grade's
+# functional constraints, and RELEASE=1.7 and 1.8 releases 1.5 and 1.6
+# with the ring link's mended guard (flow/r17.mk).  Release 1.1's set,
+# from ECO 1's layout, is collected at its commit d7c2a81.
 RELEASE ?= 1.0
 HANDOFF_SDC_FUNC := $(SDC_FUNC)
 
@@ -27,14 +28,6 @@ HANDOFF_GDS_SOURCE     := $(GDS)
 HANDOFF_VIEWS_DIR      := $(VIEWS_DIR)
 HANDOFF_VIEWS_SOURCE   := $(VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
-else ifeq ($(RELEASE),1.1)
-HANDOFF_DIR            ?= $(BUILD)/handoff-1.1
-HANDOFF_FINAL_DB       := $(ECO1_FINAL_DB)
-HANDOFF_FINAL_DIR      := $(ECO1_FINAL_DIR)
-HANDOFF_GDS_SOURCE     := $(ECO1_GDS)
-HANDOFF_VIEWS_DIR      := $(ECO1_VIEWS_DIR)
-HANDOFF_VIEWS_SOURCE   := $(ECO1_VIEWS)
-HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/eco1/report.json
 else ifeq ($(RELEASE),1.2)
 HANDOFF_DIR            ?= $(BUILD)/handoff-1.2
 HANDOFF_FINAL_DB       := $(R12_FINAL_DB)
@@ -82,8 +75,29 @@ HANDOFF_VIEWS_SOURCE   := $(R16_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r16/report.json
 HANDOFF_SPARE_ARGS      = $(R16_SPARE_ARGS)
 HANDOFF_SDC_FUNC       := $(G950_SDC)
+else ifeq ($(RELEASE),1.7)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.7
+HANDOFF_FINAL_DB       := $(R17_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R17_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R17_GDS)
+HANDOFF_VIEWS_DIR      := $(R17_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R17_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r17/report.json
+HANDOFF_SPARE_ARGS      = $(R17_SPARE_ARGS)
+else ifeq ($(RELEASE),1.8)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.8
+HANDOFF_FINAL_DB       := $(R18_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R18_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R18_GDS)
+HANDOFF_VIEWS_DIR      := $(R18_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R18_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r18/report.json
+HANDOFF_SPARE_ARGS      = $(R18_SPARE_ARGS)
+HANDOFF_SDC_FUNC       := $(G950_SDC)
+else ifeq ($(RELEASE),1.1)
+$(error RELEASE 1.1: ECO 1's layout rules are outside the build; collect its set at commit d7c2a81)
 else
-$(error RELEASE is 1.0 to 1.6, not $(RELEASE))
+$(error RELEASE is 1.0 or 1.2 to 1.8, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
@@ -150,7 +164,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
 
-ifneq ($(filter 1.2 1.3 1.4 1.5 1.6,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6 1.7 1.8,$(RELEASE)),)
 HANDOFF_SPARES := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 HANDOFF_FILES  += $(HANDOFF_SPARES)
 

@@ -90,13 +90,13 @@ $(R12_FINAL_DB) $(R12_GDS) $(R12_VIEWS):
 	@test -s $@ || { echo "Release 1.2: no $@, run make r12"; exit 1; }
 
 # Hold buffers by stage and class, and cells by kind against the
-# final layouts of releases 1.0 and 1.1 where this build has them
+# final layout of release 1.0 where this build has it
 r12-hold-classes: eco1-synth $(R12_SETTINGS)
 	@$(R12_MAKE) hold-classes
 
 r12-cell-kinds:
 	@$(PYTHON_EXE) scripts/cell_kinds.py --lef $(call settings_value,SC_LEFS) $(call settings_value,MACRO_LEFS) \
-	    --def $(foreach layout,1.0=$(FINAL_DIR) 1.1=$(ECO1_FINAL_DIR) 1.2=$(R12_FINAL_DIR), \
+	    --def $(foreach layout,1.0=$(FINAL_DIR) 1.2=$(R12_FINAL_DIR), \
 	          $(if $(wildcard $(lastword $(subst =, ,$(layout)))/$(DESIGN_NAME).def),$(layout)/$(DESIGN_NAME).def))
 
 .PHONY: r12-hold-classes r12-cell-kinds
