@@ -115,7 +115,17 @@ command byte before it passes on the hop count. A request
 for this station never appears on ``ring_out``. A response is
 sent only between packets. A packet that arrives while a response is being
 sent is held and sent after it, delayed by at most four cycles, and is never
-dropped or reordered. The station takes one request at a time. A request for
+dropped or reordered. Held packets stay four cycles late until the input
+has four idle cycles.
+
+A response's first byte leaves after the fifth ``ring_clk`` edge after the
+edge that takes the request's last byte, and a packet being passed on at
+that time delays it to the packet's end, by up to three cycles. The next
+station therefore takes it at most nine edges after the request's last
+byte, and at most eleven for a request taken in the two cycles after the
+station has seen a core reset end (section 5, run record R36). Held packets
+never delay a response, because the request's own bytes, which are not
+passed on, empty the delay line. The station takes one request at a time. A request for
 this station whose last byte arrives before the cycle that sends the last
 byte of the previous response is dropped without a response, and sets the
 overrun flag of ``STATUS``.
@@ -206,12 +216,27 @@ Markers on several lanes in one beat        Each lane starts its frame. The fram
 Frames of several channels ready in one     Round-robin order, starting after the channel chosen last.
 cycle
 COMMIT in the cycle of a marker beat        The frame takes the new committed set.
-Ring access during a core reset             Answered with status 1 and no access.
-Ring access cut by a reset                  Status 2 if the core reset cut it. A ring reset drops the
-                                            request without a response.
+Ring access during a core reset             Answered with status 1 and no access, from the ring_clk
+                                            edge at which the station sees the reset, 1.1 to 2.2 ring
+                                            cycles after ``rst_n`` falls, until the one at which it
+                                            sees the end: up to 1.1 ring cycles after the core reset
+                                            ends, and up to 4 after ``rst_n`` rises for a pulse
+                                            shorter than the handshake (about 3 ring cycles).
+Ring access cut by a reset                  Status 2 if the core reset cut it. A request whose last
+                                            byte is taken in the two ring_clk cycles before the
+                                            station sees a core reset (within about one ring cycle
+                                            of the fall of ``rst_n``) gets status 2 with no access,
+                                            and one taken in the cycle before those may get status 2
+                                            after its access. A ring reset drops the request without
+                                            a response.
 Pilot write to a bank in use                Refused, status 3, table unchanged.
 Second request before a response            Dropped, overrun flag set.
 ==========================================  =========================================================
+
+The windows of the core reset rows were measured on the ring station and
+ring link alone over 40 clock phases (run record R36). A read of ``STATUS``
+that a core reset cuts takes the overrun flag with it even when no access
+was made, so that overrun is not reported.
 
 6 Resets
 ========
