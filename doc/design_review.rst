@@ -269,3 +269,16 @@ findings below were reported, and the rows give what was done with each.
      - That run ended undecided. The change is proved by the gate proof
        and the netlist by its own equivalence check.
      - ``make r15-gate-proof``, ``make r15-equivalence``
+   * - DR-25
+     - After an answered write, a ring reset of 3 to 35 ns made the station
+       lower its clearing flag and clear its request toggle at one ring_clk
+       edge. With the toggle leaving its synchroniser two core cycles after
+       the flag, which the constraints allow, the core's request detector was
+       armed again and repeated the write with no request on the ring
+       (releases 1.0 to 1.6).
+     - serious
+     - The request detector is armed three core cycles after its hold, and
+       the interface specification, section 6, gives each detector's cycles
+       and the lag it covers (releases 1.7 and 1.8).
+     - ``make ring-check`` (lags of 0 to 2 core cycles, ring and core
+       resets) and ``make ring-check-bad`` (release 1.5's copy fails)

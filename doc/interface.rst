@@ -270,8 +270,24 @@ packet that begins after the reset has ended is taken even when
 The request and acknowledge toggles between the domains never create a
 request or an acknowledge when either domain leaves reset. After either reset
 both ends of the handshake stay clear until each has seen, through a
-synchroniser, that the other has cleared, and each edge detector loads from
-its synchronised toggle for one more cycle before it is armed again.
+synchroniser, that the other has cleared. A toggle that changes with the
+clearing flag that ends a hold can leave its synchroniser later than the
+flag, so each edge detector only loads its synchronised toggle for the
+cycles below, counted from the first cycle in which its hold is low, and is
+armed after them.
+
+========================  ============  =============  ==================================
+Detector                  Clock         Cycles loaded  Largest lag of toggle behind flag
+========================  ============  =============  ==================================
+request (core side)       ``clk``       3              2 cycles
+acknowledge (ring side)   ``ring_clk``  2              1 cycle
+========================  ============  =============  ==================================
+
+The functional constraints bound each crossing net to one core period but
+not the skew between two nets, and either first stage can resolve a change
+a cycle late. A toggle can therefore leave its synchroniser up to two core
+cycles after the flag in the core. In the ring station, where one core
+period is far inside a ring cycle, it is at most one cycle.
 
 7 Scan
 ======

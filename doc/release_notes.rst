@@ -533,7 +533,7 @@ Signal wire                      444,920 um          449,030 um          469,364
 DRC and router violations        0 and 0             0 and 0             0 and 0
 Lines and branches covered       99.8% and 99.7%     99.8% and 99.7%     99.8% and 99.7%
 Mutants caught                   29/30, 17/20        29/30, 15/20        29/30, 15/20
-Steps per cycle, capacity        1.0004, 475.48      1.0004, 425.34      1.0004, 475.48 Mb/s 1.0, 475 Mb/s
+Steps per cycle, Mb/s            1.0004, 475.48      1.0004, 425.34      1.0004, 475.48      1.0, 475
 ===============================  ==================  ==================  ==================  ============
 
 Against release 1.3, release 1.6 takes 1.58 mW off outside the RAMs: the

@@ -160,6 +160,9 @@ grade's constraints: the state-loop, enable, Vt, clock, spare, hold-budget,
 setup-margin and RAM checks on the final layout, the setup margin at
 1.052 ns, and the scan flush, four-state reset, LMS update, gate check,
 netlist X check, equivalence and gate proof on its copy and netlist.
+Releases 1.7 and 1.8 run release 1.5's and 1.6's checks on their own copies
+and layouts (``make r17-signoff``, ``make r18-signoff``), and the ring reset
+check on both copies.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -233,8 +236,10 @@ Check                           Content                                         
                                 edges; fails on a reload flag that misses a delay
                                 move and on a one-flop release
 ``r16-rtl-same``                release 1.6's sources equal release 1.5's patched   ``.ci/run``,
-                                copy file by file (release 1.6 has no patch); fails ``make r16-rtl-same-bad``
-                                on a copy with one line added to the ACS
+                                copy file by file (release 1.6 has no patch), and   ``make r18-rtl-same-bad``
+                                release 1.8's equal release 1.7's
+                                (``make r18-rtl-same``); fails on a copy with one
+                                line added to the ACS
 ``r16-check-setup``             release 1.6's final layout at least +20 ps at SS    ``make r16-signoff``,
                                 in each mode at 1.052 ns; fails on the same layout  ``make r16-check-setup-``
                                 timed at 0.952 ns                                   ``bad``
@@ -242,6 +247,14 @@ Check                           Content                                         
                                 gate's clock at SS on the final layout, with the    ``make r16-enable-paths-``
                                 new gates' groups summed up; fails on the same      ``bad``
                                 layout timed at 0.952 ns (16 gains enables short)
+``ring-check``                  the ring station and ring link of releases 1.7's    ``.ci/run``,
+                                and 1.8's copies, with both reset synchronisers,    ``make r17-signoff``,
+                                after one answered write: ring resets of 3, 20 and  ``make r18-signoff``,
+                                35 ns and core resets of 3 and 35 ns, with the      ``make ring-check-bad``
+                                request toggle 0, 1 or 2 core cycles behind the
+                                clearing flag; no access or response without a
+                                request, and one read answered after each reset;
+                                fails on release 1.5's copy at 2 cycles
 ==============================  ==================================================  ======================
 
 ``make hold-classes`` is a report, not a check. It counts the hold buffers
@@ -286,6 +299,17 @@ endpoint again without them (run record R07).
   Where the timing leaves the outcome open (a status within 400 ns of a core
   reset, a pilot write near a bank's release) the testbench accepts either
   answer.
+- The ring reset check is a zero-delay run of the two handshake modules
+  alone. A shift register on ``clk`` stands in for the skew between the
+  request toggle and the clearing flag, at one pulse start (2.5 ns after a
+  ring edge, so that a pulse of up to 35 ns covers one edge) and one phase
+  of the two clocks. No check measures that skew on a layout; the
+  functional constraints bound each net to one core period. The
+  acknowledge toggle runs without lag in the check. A probe with it three
+  ring cycles late, beyond the one cycle that the constraints allow, saw
+  the station take the toggle's clearing for the answer to a read issued
+  just after a core reset, whose response was still right because the core
+  had answered within a few core cycles.
 - The equivalence check gives no answer, which fails, rather than a witness
   for faults deep in the state array; only a fault at a port was seen to give
   a difference.
