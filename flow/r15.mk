@@ -90,8 +90,15 @@ R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_DIR) DESIGN_JSON=$(R15_DESIG
            SYNTH_DIR=$(R15_SYNTH_DIR) CTS_START_DB=$(R15_DIR)/spares/$(DESIGN_NAME).odb \
            LAYOUT_HOOKS=$(R15_SETTINGS)
 
-R15_SETTING_FILES := $(LAYOUT_HOOKS) flow/r12_settings.tcl flow/r14_steps.tcl flow/r14_settings.tcl \
-                     $(R14_LAYOUT_HOOKS) flow/r15_settings.tcl
+R15_BASE_SETTING_FILES := $(LAYOUT_HOOKS) flow/r12_settings.tcl flow/r14_steps.tcl flow/r14_settings.tcl \
+                          $(R14_LAYOUT_HOOKS) flow/r15_settings.tcl
+
+# A later release's own settings (R15_MORE_SETTINGS) and a trial's
+# (R15_TRIAL_SETTINGS) are read last; a trial gets a build folder of its
+# own (BUILD=...).
+R15_MORE_SETTINGS  ?=
+R15_TRIAL_SETTINGS ?=
+R15_SETTING_FILES  := $(R15_BASE_SETTING_FILES) $(R15_MORE_SETTINGS) $(R15_TRIAL_SETTINGS)
 
 $(R15_SETTINGS): $(R15_SETTING_FILES) FORCE
 	@mkdir -p $(dir $@)

@@ -83,10 +83,12 @@ R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_DIR) DESIGN_JSON=$(R16_DESIG
            SYNTH_DIR=$(R16_SYNTH_DIR) SDC_FUNC=$(G950_SDC) \
            CTS_START_DB=$(R16_DIR)/spares/$(DESIGN_NAME).odb LAYOUT_HOOKS=$(R16_SETTINGS)
 
-# A trial's settings file (R16_TRIAL_SETTINGS) is read last; a trial
-# gets a build folder of its own (BUILD=...).
+# A later release's own settings (R16_MORE_SETTINGS) and a trial's
+# (R16_TRIAL_SETTINGS) are read last; a trial gets a build folder of its
+# own (BUILD=...).
+R16_MORE_SETTINGS  ?=
 R16_TRIAL_SETTINGS ?=
-R16_SETTING_FILES := $(R15_SETTING_FILES) flow/r16_settings.tcl $(R16_TRIAL_SETTINGS)
+R16_SETTING_FILES  := $(R15_BASE_SETTING_FILES) flow/r16_settings.tcl $(R16_MORE_SETTINGS) $(R16_TRIAL_SETTINGS)
 
 $(R16_SETTINGS): $(R16_SETTING_FILES) FORCE
 	@mkdir -p $(dir $@)
