@@ -118,3 +118,20 @@ stcd_r16,setup_slack_ns,0.052653
 stcd_r16,synth_cells,61698
 stcd_r16,timed_endpoints,45692
 stcd_r16,wire_length_um,469364
+stcd_r17,bench_capacity_mbps,425.34
+stcd_r17,bench_steps_per_cycle,1.0004
+stcd_r17,bench_traffic_end_ns,27132.1
+stcd_r17,bench_traffic_start_ns,6455.2
+stcd_r17,cell_area_um2,9966.42
+stcd_r17,core_area_um2,28407.7
+stcd_r17,die_area_um2,29914.2
+stcd_r17,excepted_endpoints,3082
+stcd_r17,exceptions,15
+stcd_r17,hold_slack_ns,0.009297
+stcd_r17,max_delays_ns,31.176
+stcd_r17,period_ns,1.176
+stcd_r17,power_mw,62.6853
+stcd_r17,setup_slack_ns,0.049367
+stcd_r17,synth_cells,60729
+stcd_r17,timed_endpoints,45696
+stcd_r17,wire_length_um,443530
