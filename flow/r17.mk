@@ -10,19 +10,22 @@
 # its own, pointed at its folder, its patches and its sign-off
 # configuration: make r17-TARGET runs r15-TARGET for release 1.7, and
 # make r18-TARGET runs r16-TARGET for release 1.8.  Release 1.7 reads
-# its own settings after release 1.5's; release 1.8 reads release 1.6's.
+# its own settings after release 1.5's, and release 1.8 its own after
+# release 1.6's.
 
 R17_DIR   := $(BUILD)/r17
 R18_DIR   := $(BUILD)/r18
 R17_PATCH := eco/stcd_r17.patch
 
-R17_SETTINGS := tools/r17_hooks.tcl flow/r17_settings.tcl
+R17_SETTINGS := tools/r17_hooks.tcl flow/r17_steps.tcl flow/r17_settings.tcl
+R18_SETTINGS := tools/r17_hooks.tcl flow/r17_steps.tcl flow/r18_settings.tcl
 
 R17_VARS = R15_DIR=$(R17_DIR) R15_RELEASE=1.7 R15_PATCHES="$(R15_PATCH) $(R17_PATCH)" \
            R15_MORE_SETTINGS="$(R17_SETTINGS)" \
            R15_SIGNOFF_CONFIG=signoff/stcd_r17.toml R15_SIGNOFF_OUT=$(SIGNOFF_OUT)/r17 \
            R15_PICTURE=doc/layout_r17.png R15_FLOORPLAN_PICTURE=doc/floorplan_r17.png
 R18_VARS = $(R17_VARS) R16_DIR=$(R18_DIR) R16_RELEASE=1.8 R16_PATCH=eco/stcd_r18.patch \
+           R16_MORE_SETTINGS="$(R18_SETTINGS)" \
            R16_SIGNOFF_CONFIG=signoff/stcd_r18.toml R16_SIGNOFF_OUT=$(SIGNOFF_OUT)/r18 \
            R16_PICTURE=doc/layout_r18.png R16_FLOORPLAN_PICTURE=doc/floorplan_r18.png
 
