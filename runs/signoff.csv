@@ -135,3 +135,20 @@ stcd_r17,setup_slack_ns,0.049367
 stcd_r17,synth_cells,60729
 stcd_r17,timed_endpoints,45696
 stcd_r17,wire_length_um,443530
+stcd_r18,bench_capacity_mbps,475.48
+stcd_r18,bench_steps_per_cycle,1.0004
+stcd_r18,bench_traffic_end_ns,24951.9
+stcd_r18,bench_traffic_start_ns,6455.2
+stcd_r18,cell_area_um2,10128.5
+stcd_r18,core_area_um2,28407.7
+stcd_r18,die_area_um2,29914.2
+stcd_r18,excepted_endpoints,3082
+stcd_r18,exceptions,15
+stcd_r18,hold_slack_ns,0.007466
+stcd_r18,max_delays_ns,31.052
+stcd_r18,period_ns,1.052
+stcd_r18,power_mw,69.2362
+stcd_r18,setup_slack_ns,0.040032
+stcd_r18,synth_cells,61694
+stcd_r18,timed_endpoints,45696
+stcd_r18,wire_length_um,464074
