@@ -49,6 +49,11 @@ R32  6aa7a14    sign-off PASS  +51.8     0         +8.9       0         0    16,
 R33  work tree  trials         +38.7     0         +10.0      0         --   17,096 um2  ``r33_release16.rst``
 R34  9b51d2c    sign-off PASS  +52.7     0         +7.6       0         0    17,096 um2  ``r33_release16.rst``
 R35  2515e4c    sign-off PASS  +52.7     0         +7.6       0         0    17,096 um2  ``r33_release16.rst``
+R36  work tree  trials         +45.2     0         +10.1      5         --   16,989 um2  ``r36_release17_18.rst``
+R37  0792382    sign-off PASS  +49.4     0         +9.3       5         0    16,989 um2  ``r36_release17_18.rst``
+R38  4b7f1ff    sign-off FAIL  +31.6     0         +3.6       2         0    17,156 um2  ``r36_release17_18.rst``
+R39  work tree  trials         +40.0     0         +7.5       2         --   17,151 um2  ``r36_release17_18.rst``
+R40  0a87acd    sign-off PASS  +40.0     0         +7.5       2         0    17,151 um2  ``r36_release17_18.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -108,6 +113,18 @@ overflow), R34 ran ``make r16-signoff`` from a clean checkout with
 ``--record``, whose figures are the rows ``stcd_r16``, and R35 ran it from
 a clean checkout of the commit that holds those rows, with the same layout
 and figures.
+
+R36 to R40 are releases 1.7 and 1.8, releases 1.5 and 1.6 with the ring
+link's guard mended: R36 ran the ring reset check and the first layouts
+and trials (its row gives release 1.7's chosen trial after the finish
+stage), R37 signed off release 1.7 from a clean checkout with
+``--record`` (rows ``stcd_r17``), R38 release 1.8 at release 1.6's
+settings, which failed its area and hold goals, R39 tried four settings
+of release 1.8 (its row gives the chosen trial by the sign-off's timing
+check alone), and R40 signed off release 1.8 with ``--record`` (rows
+``stcd_r18``). Their overflow is the global route stage's tracks over the
+adjusted capacity, every one with free tracks; detailed routing left no
+violation.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
