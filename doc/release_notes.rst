@@ -11,8 +11,9 @@ for four receiver channels, one trellis step per cycle. Release 1.0 fixed
 its die, core, pins, pin order and RAM places, and every later release is
 laid out under that boundary, so the ports, pins and outline that the
 integrator sees do not change.
-Releases 1.0, 1.1, 1.2, 1.4 and 1.5 run at 850 MHz and decode 425 Mb/s.
-Releases 1.3 and 1.6 are the 950 MHz grade, which decodes 475 Mb/s. Every
+Releases 1.0, 1.1, 1.2, 1.4, 1.5 and 1.7 run at 850 MHz and decode
+425 Mb/s. Releases 1.3, 1.6 and 1.8 are the 950 MHz grade, which decodes
+475 Mb/s. Every
 figure below names the run that measured it, and the runs are recorded in
 ``runs/``.
 
@@ -68,7 +69,8 @@ release 1.0. The specification gives the change in section 11.
 
 It is made as an ECO: release 1.0's RTL, testbench and scripts stay frozen,
 the change is the patch ``eco/stcd_eco1.patch``, and ``make eco1`` brings it
-into release 1.0's routed layout as make rebuilds it. ``make eco1-signoff``
+into release 1.0's routed layout as make rebuilds it (at release 1.1's
+commit; from release 1.7 on its rules are outside the build). ``make eco1-signoff``
 then runs the sign-off command on ``signoff/stcd_eco1.toml`` and the own
 checks on the ECO's layout.
 
@@ -391,7 +393,7 @@ the gate proof, added after it, passed in R32's clone. R31, the same
 target from a clean checkout of 9be69a9 with ``--record``, gave the same
 verdict, layout and figures; its own checks failed on the equivalence
 check's bad input of that commit alone, one gains gate held closed, which
-the search left undecided (section 8). ``make handoff RELEASE=1.5`` in
+the search left undecided (section 9). ``make handoff RELEASE=1.5`` in
 R31's clone wrote the set with its spare map and manifest. In R32's clone
 ``make eco1-finish``, ``make r12-finish``, ``make g950-finish`` and ``make
 r14-finish`` rebuilt releases 1.1 to 1.4 with the DEFs of R15
@@ -545,7 +547,93 @@ the worst setup path of the layout is a gains enable, +52.7 ps at the
 sign-off and +38.7 ps on the layout's own extraction. Hold at FF is
 +7.6 ps. The power goal is met by 0.21 mW.
 
-8 Closed and open
+8 Releases 1.7 and 1.8, the ring link's guard mended
+====================================================
+
+Releases 1.7 and 1.8 are releases 1.5 and 1.6 with one RTL change in the
+ring link, laid out again under release 1.0's boundary (run record R36 to
+R40). Release 1.7 replaces release 1.5 as the 850 MHz product and release
+1.8 replaces release 1.6 as the 950 MHz product.
+
+After an answered write, a ring reset of a few nanoseconds made the ring
+station lower its clearing flag and clear its request toggle at one ring
+clock edge. The two cross to the core through their own synchronisers,
+and the functional constraints bound each net to one core period without
+bounding their skew, so the toggle can leave its synchroniser two core
+cycles after the flag. The core's request detector was armed two cycles
+after its hold and took the toggle's fall for a new request: the core
+repeated the write with no request on the ring and no response (design
+review DR-25). Releases 1.0 to 1.6 carry the fault. ``eco/stcd_r17.patch``
+adds one hold flip-flop ahead of the detector's ``armed_q``, so that it
+loads its toggle for three cycles after its hold; the interface
+specification, section 6, gives each detector's cycles. The station's
+acknowledge detector keeps its two cycles, because its toggle and flag
+arrive within one core period, far inside a ring cycle. Release 1.8's
+source is release 1.7's, byte for byte (``make r18-rtl-same``).
+
+``make ring-check`` runs the two handshake modules of releases 1.7's and
+1.8's copies with both reset synchronisers, after one answered write,
+through ring resets of 3, 20 and 35 ns and core resets of 3 and 35 ns with
+the request toggle 0, 1 and 2 core cycles late, and fails on any access
+or response without a request. Release 1.5's copy fails it at two cycles
+(``make ring-check-bad``). Both run in CI and in each release's sign-off.
+
+The layouts keep release 1.2's floorplan, pins, RAM places, power grid,
+chains and spare plan, and read release 1.5's or 1.6's settings, then
+their own:
+
+- Release 1.7: placement density 0.64 (release 1.5: 0.62) and setup repair
+  a few cells at a time (``flow/r17_settings.tcl``, ``flow/r17_steps.tcl``
+  and the router's option in its hooks). At release 1.5's settings the
+  patched netlist drew 62.973 mW, over the goal: the placer spread each
+  gated clock's registers 12 % further, so the tree took 1,381 buffers
+  against 1,147, and the tree stage's repair swapped 8,600 cells to
+  another threshold voltage to close 17 gate enables.
+- Release 1.8: placement density 0.60 (release 1.6: 0.58) and the same
+  repair (``flow/r18_settings.tcl``). At release 1.6's settings its first
+  sign-off, R38, failed two goals: cell area 10,133 um2 against
+  10,131.7 um2 and hold at FF +3.6 ps against +4.4 ps, on ``scan_in[0]``.
+
+``make r17-signoff`` and ``make r18-signoff`` rebuild release 1.0's layout
+and the release, run the sign-off command on ``signoff/stcd_r17.toml`` or
+``signoff/stcd_r18.toml`` (release 1.5's or 1.6's limits, ``[frozen]``
+table and goals) and every own check, with the ring reset check. Release
+1.7 is commit 0792382: one ``make r17-signoff`` from a clean checkout of
+it gave **SIGNOFF PASS**, 28 checks passed with the frozen check and the
+six goals, and every own check passed (run R37, 68 minutes, DEF MD5
+``149b2a6e...``). Release 1.8 is commit 0a87acd: one ``make r18-signoff`` from a clean checkout of it gave **SIGNOFF PASS**, 28 checks passed with the frozen check and the six goals, and every own check passed (run R40, 71 minutes, DEF MD5 ``2842651f...``). The table
+compares releases 1.7 and 1.8 with releases 1.5 and 1.6.
+
+===============================  ==================  ==================  ==================  ==================
+Figure                           Release 1.5 (R32)   Release 1.7 (R37)   Release 1.6 (R34)   Release 1.8 (R40)
+===============================  ==================  ==================  ==================  ==================
+Core clock                       1.176 ns            1.176 ns            1.052 ns            1.052 ns
+Power at the workload            62.67 mW            62.69 mW            69.36 mW            69.24 mW
+Goal                             62.75 mW            62.75 mW            69.57 mW            69.57 mW
+Cell area                        9,959.8 um2         9,966.4 um2         10,073.5 um2        10,128.5 um2
+Goal                             9,990.6 um2         9,990.6 um2         10,131.7 um2        10,131.7 um2
+Hold at FF                       +8.9 ps             +9.3 ps             +7.6 ps             +7.5 ps
+Setup at SS                      +51.8 ps            +49.4 ps            +52.7 ps            +40.0 ps
+Setup at SS, own check           +42.8 ps            +45.2 ps            +38.7 ps            +29.1 ps
+Worst ACS state loop             +127.5 ps           +79.5 ps            +74.3 ps            +86.3 ps
+Worst gate enable                +63.1 ps            +51.4 ps            +38.7 ps            +29.1 ps
+Hold buffers                     617                 761                 790                 675
+SLVT share                       3.4%                3.7%                17.0%               8.1%
+Leakage                          1.131 mW            1.132 mW            1.222 mW            1.167 mW
+Static IR drop VDD / VSS         1.71% / 0.70%       1.70% / 0.69%       1.90% / 0.77%       1.91% / 0.78%
+Synthesized cells                60,801              60,729              61,698              61,694
+Placed cells                     66,911              67,030              68,241              68,305
+Signal wire                      449,030 um          443,530 um          469,364 um          464,074 um
+Mutants caught                   29/30, 15/20        29/30, 15/20        29/30, 15/20        29/30, 15/20
+===============================  ==================  ==================  ==================  ==================
+
+Releases 1.7 and 1.8 keep the abstract (LEF byte-identical to release
+1.2's), the ports, pins and pin order. The request detector adds one
+flip-flop, so chain 7 holds 1,367 flip-flops and the other chains 1,368.
+The worst state loop of release 1.7 is 48 ps below release 1.5's, and the
+power and area margins of both rest on their placements.
+
+9 Closed and open
 =================
 
 Closed in release 1.0:
@@ -638,7 +726,35 @@ Closed for release 1.6:
   check passing, 475.48 Mb/s at 1.0004 steps per cycle (section 7, R34).
   No RTL change was needed.
 
+Closed for releases 1.7 and 1.8:
+
+- The ring reset replay of releases 1.0 to 1.6 (DR-25): the core's request
+  detector is armed three cycles after its hold, the ring reset check
+  passes on both copies with the toggle up to two core cycles late and
+  fails on release 1.5's (section 8).
+- Both signed off under release 1.5's and 1.6's limits, goals and frozen
+  boundary, with every own check: release 1.7 at 62.69 mW (goal 62.75),
+  9,966.4 um2 (goal 9,990.6), hold at FF +9.3 ps (R37); release 1.8 at
+  69.24 mW (goal 69.57), 10,128.5 um2 (goal 10,131.7), hold at FF +7.5 ps (R40).
+- The interface specification gives the ring station's response time and
+  the windows around a core reset in ring_clk cycles (R36).
+
 Open, or resting on estimates:
+
+- Releases 1.5 and 1.6 carry the ring reset replay; releases 1.7 and 1.8
+  replace them. Release 1.7's power margin is 0.065 mW and release 1.8's
+  cell area margin 3.2 um2, both resting on their placements: release
+  1.7's first layout at release 1.5's settings drew 62.973 mW, and release
+  1.8's at release 1.6's settings came 1.3 um2 over its area goal (run
+  record R36 to R40). Release 1.7's worst state loop is +79.5 ps (release
+  1.5: +127.5 ps).
+- No check measures on a layout the skew between a handshake's toggle and
+  its clearing flag; the functional constraints bound each net to one core
+  period, which the mended request detector covers. The ring reset check
+  models the skew with a shift register in a zero-delay run.
+- A read of STATUS answered with status 2 after a core reset clears the
+  overrun flag even when no access was made (interface specification,
+  section 5).
 
 - Release 1.4's power at the workload is 63.17 mW against its goal of
   62.75 mW (``stcd_r14:goals:power_mw`` in ``signoff/pending``, section 5);
@@ -701,7 +817,8 @@ Open, or resting on estimates:
   Windows that no draw reached were not checked.
 - ``signoff/pending`` holds one row of the project's own, ``size-limit``:
   the locked planned size of 100,000 cells is twice the requirements'
-  "about 50,000 cells". The design meets both.
+  "about 50,000 cells". Releases 1.7 and 1.8 synthesize 60,729 and
+  61,694 cells (R37, R40), within 1.5 x 50,000.
 - Power, IR drop and every path through a RAM are estimates, because the
   ASAP7 fakeram macros have a typical view only. The RAM power is their
   Liberty power (2.4 mW each) plus the 6 mW and 2 mW per macro that the
@@ -721,17 +838,16 @@ Open, or resting on estimates:
 - The known weaknesses of the testbench, the equivalence check and the
   own checks are listed in the STCD verification document, section 4.
 
-9 Hand-off
-==========
+10 Hand-off
+===========
 
-An integrator builds the hand-off set of release 1.0, 1.1, 1.2, 1.3, 1.4,
-1.5 or 1.6 from a clean checkout with::
+An integrator builds the hand-off set of release 1.0, 1.2, 1.3, 1.4, 1.5,
+1.6, 1.7 or 1.8 from a clean checkout with the commands below, and release
+1.1's at its commit d7c2a81 with ``make eco1-signoff`` and ``make handoff
+RELEASE=1.1``::
 
     make signoff
     make handoff
-
-    make eco1-signoff
-    make handoff RELEASE=1.1
 
     make r12-signoff
     make handoff RELEASE=1.2
@@ -748,9 +864,13 @@ An integrator builds the hand-off set of release 1.0, 1.1, 1.2, 1.3, 1.4,
     make r16-signoff
     make handoff RELEASE=1.6
 
-``build/handoff`` (``build/handoff-1.1``, ``build/handoff-1.2``,
-``build/handoff-1.3``, ``build/handoff-1.4``, ``build/handoff-1.5``,
-``build/handoff-1.6``) then
+    make r17-signoff
+    make handoff RELEASE=1.7
+
+    make r18-signoff
+    make handoff RELEASE=1.8
+
+``build/handoff`` (``build/handoff-1.2`` to ``build/handoff-1.8``) then
 holds the GDS, the LEF abstract, the Liberty views at SS and FF, the
 netlist, the SPEF (nominal extraction, the kit's one set), the plain SDC of
 each mode, the south pin order and a manifest with each file's SHA-256, the
@@ -759,17 +879,21 @@ reads into a plain timing session with no warning and gives the layout's
 worst setup and hold slack of its mode within 5 ps, once the router's delay
 for inputs that switch together is taken out of the layout's figure. The
 set's ``logs/layout_timing.txt`` gives each figure with and without that
-delay, which a plain timer does not model. Release 1.2's to 1.6's sets also
+delay, which a plain timer does not model. Release 1.2's to 1.8's sets also
 hold ``stcd_spares.txt``, every spare's name, kind, cell, group and place;
-release 1.3's and 1.6's ``stcd_func.sdc`` is the grade's, at 1.052 ns. The STCD
+release 1.3's, 1.6's and 1.8's ``stcd_func.sdc`` is the grade's, at
+1.052 ns. The STCD
 integration notes give the boundary timing, the abstract, the supply straps,
 the scan chains and the spares.
 
-10 Make targets and pictures
+11 Make targets and pictures
 ============================
 
-The make targets of releases 1.0 to 1.6 are listed below. The landing
-test, ``make test``, is given in the README.
+The make targets of releases 1.0 to 1.8 are listed below. The landing
+test, ``make test``, is given in the README. ECO 1's layout targets
+(``make eco1``, ``make eco1-signoff``, ``make eco1-compare``) are in
+``flow/eco1_layout.mk`` outside the build and run at release 1.1's commit
+d7c2a81.
 
 ============================  ==============================================================
 Target                        Result
@@ -783,15 +907,11 @@ Target                        Result
 ``make signoff``              everything rebuilt to GDS and views, the whole sign-off
                               run, then the project's own checks (``make own-checks``)
 ``make handoff``              the hand-off set in ``build/handoff``
-``make eco1``                 ECO 1 on release 1.0's routed layout in ``build/eco1``
-``make eco1-signoff``         release 1.0 and ECO 1 rebuilt, the sign-off run on
-                              ``signoff/stcd_eco1.toml``, then the own checks on the ECO
 ``make eco1-test``            the patched copy's design description and testbench (CI)
 ``make lms-check``            release 1.1's update against the model for every input
 ``make model-study``          the noiseless decode study of R10 (about 25 minutes)
 ``make exact-long``           the exact run at 4,096 frames on release 1.1
 ``make exact-release10``      the exact run on release 1.0, which must fail
-``make eco1-compare``         the before-and-after table of ECO 1 against release 1.0
 ``make r12``                  release 1.2's layout, GDS and views in ``build/r12``
 ``make r12-signoff``          release 1.0's layout and release 1.2 rebuilt, the sign-off
                               run on ``signoff/stcd_r12.toml``, then the own checks on
@@ -846,6 +966,12 @@ Target                        Result
 ``make r16-cell-kinds``       cells by kind of releases 1.3, 1.5 and 1.6's final layouts
 ``make r16-exact-long``       the exact run at 4,096 frames on release 1.6
 ``make r16-picture``          release 1.6's pictures in ``doc/``
+``make r17-TARGET``           release 1.5's ``r15-TARGET`` for release 1.7 in ``build/r17``
+                              (``make r17``, ``make r17-signoff``, ``make r17-picture``)
+``make r18-TARGET``           release 1.6's ``r16-TARGET`` for release 1.8 in ``build/r18``
+                              (``make r18``, ``make r18-signoff``, ``make r18-picture``)
+``make ring-check``           the ring reset check on releases 1.7's and 1.8's copies (CI,
+                              with release 1.5's copy failing it, ``make ring-check-bad``)
 ============================  ==============================================================
 
 The pictures of each release are listed below. Release 1.0's floorplan
@@ -862,4 +988,6 @@ Release  Pictures                                                Target
 1.4      ``doc/floorplan_r14.png``, ``doc/layout_r14.png``       ``make r14-picture``
 1.5      ``doc/floorplan_r15.png``, ``doc/layout_r15.png``       ``make r15-picture``
 1.6      ``doc/floorplan_r16.png``, ``doc/layout_r16.png``       ``make r16-picture``
+1.7      ``doc/floorplan_r17.png``, ``doc/layout_r17.png``       ``make r17-picture``
+1.8      ``doc/floorplan_r18.png``, ``doc/layout_r18.png``       ``make r18-picture``
 =======  ======================================================  ======================

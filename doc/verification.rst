@@ -140,6 +140,10 @@ trace job channel always loaded              the channel changes only when a new
                                              the previous channel
 ===========================================  ==================================================
 
+On releases 1.7 and 1.8 (R37, R40) the mutant check caught 29 of 30 and 15
+of 20. The survivors are the four of the table above and release 1.5's
+two held-open gate enables, which the gate check finds.
+
 3 Own checks
 ============
 
@@ -147,7 +151,8 @@ The checks below are the project's own, for targets that the sign-off
 command does not measure. Each was seen to fail on the bad input kept under
 ``tests/cases/``, or on release 1.0 where the table says so. On release
 1.1, ``make eco1-signoff`` runs the floorplan, loop, Vt, clock, scan flush
-and reset checks on the ECO's layout and patched RTL. On release 1.2,
+and reset checks on the ECO's layout and patched RTL, at release 1.1's
+commit d7c2a81. On release 1.2,
 ``make r12-signoff`` runs them on the new layout, with the LMS update check
 and the spare check. On the 950 MHz grade, ``make g950-signoff`` runs the
 same checks on the grade's layout and copy, the state-loop, Vt and clock
@@ -179,7 +184,7 @@ Check                           Content                                         
 ``reset-xcheck``                four-state run from power-up, no handshake output   ``make ci-flow``,
                                 unknown after the reset                             ``make signoff``
 ``equivalence``                 placed netlist proved equal to the RTL from reset   ``make ci-flow``
-``lms-check``                   release 1.1's LMS update against the model for      ``make eco1-signoff``,
+``lms-check``                   release 1.1's LMS update against the model for      ``make r12-signoff``,
                                 every stored residual, decision, delay and step     ``make lms-check-bad``
                                 size, at 16 and 8 states
 ``r12-check-spares``            release 1.2's spares against their plan: count of   ``make r12-signoff``,
@@ -210,7 +215,7 @@ Check                           Content                                         
 ``exact-release11``             the exact run, 240 frames, on release 1.1's copy    ``make exact-release11``
                                 at 1.176 ns
 ``eco1-except``                 the frozen exceptions of the ECO's configuration    ``make eco1-signoff``
-                                equal those that the ECO wrote
+                                equal those that the ECO wrote (at d7c2a81)
 ``exact-release10``             the exact run on release 1.0's RTL and model must   ``make exact-release10``
                                 fail the exact check
 ``handoff``                     plain SDC of each mode read into a plain timing     ``make handoff``,
