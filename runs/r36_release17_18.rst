@@ -323,6 +323,10 @@ The worst gate enable of release 1.7 is that of release 1.5's 34 new gates
   its testbench stays outside the project.
 - Release 1.7's power margin is 0.065 mW and release 1.8's area margin
   3.2 um2; other placements of the same netlists missed (sections 3 and 5).
-- Releases 1.7's and 1.8's hand-off sets: @HANDOFF@
+- ``make handoff RELEASE=1.7`` in R37's clone wrote release 1.7's set
+  (22 files, 1,520 spares in its map), with the SDC check within 0.06 to
+  1.23 ps of the layout's own figures. ``make handoff RELEASE=1.8`` in
+  R40's clone wrote release 1.8's set (22 files, 1,520 spares), with the
+  SDC check within 0.02 to 2.79 ps of the layout's own figures.
 - The lock was not compared in the clones (none beside them); ``make
   test`` compares it in the working folder.
