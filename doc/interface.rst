@@ -119,16 +119,17 @@ dropped or reordered. Held packets stay four cycles late until the input
 has four idle cycles.
 
 A response's first byte leaves after the fifth ``ring_clk`` edge after the
-edge that takes the request's last byte, and a packet being passed on at
-that time delays it to the packet's end, by up to three cycles. The next
+edge that takes the request's last byte (after the second with status 1,
+and after the third to fifth with status 2), and a packet being passed on
+at that time delays it to the packet's end, by up to three cycles. The next
 station therefore takes it at most nine edges after the request's last
 byte, and at most eleven for a request taken in the two cycles after the
 station has seen a core reset end (section 5, run record R36). Held packets
 never delay a response, because the request's own bytes, which are not
 passed on, empty the delay line. The station takes one request at a time. A request for
-this station whose last byte arrives before the cycle that sends the last
-byte of the previous response is dropped without a response, and sets the
-overrun flag of ``STATUS``.
+this station whose last byte is taken before the ``ring_clk`` edge after
+which the last byte of the previous response leaves is dropped without a
+response, and sets the overrun flag of ``STATUS``.
 
 4.2 Registers
 -------------
