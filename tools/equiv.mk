@@ -95,16 +95,20 @@ equivalence-bad: equivalence-inputs
 
 # Release 1.5's placed netlist against its own RTL, with the hints of its
 # synthesis, and the same check with the release's known fault
-# (smp_ready inverted), which must fail.
+# (smp_ready inverted), which must fail.  A release whose layout takes a
+# functional ECO after routing names its final netlist in
+# R15_EQUIV_NETLIST (flow/r19.mk).
+R15_EQUIV_NETLIST ?=
 R15_EQUIV = $(MAKE) --no-print-directory -o $(R15_DIR)/place/$(DESIGN_NAME).odb BUILD=$(R15_DIR) \
-            DESIGN_JSON=$(R15_DESIGN) SYNTH_DIR=$(R15_SYNTH_DIR) EQUIV_DIR=$(R15_DIR)/equiv
+            DESIGN_JSON=$(R15_DESIGN) SYNTH_DIR=$(R15_SYNTH_DIR) EQUIV_DIR=$(R15_DIR)/equiv \
+            $(if $(R15_EQUIV_NETLIST),EQUIV_NETLIST=$(R15_EQUIV_NETLIST))
 
 .PHONY: r15-equivalence r15-equivalence-bad r15-equivalence-closed-gate r15-equivalence-r11
 
-r15-equivalence: r15-place
+r15-equivalence: r15-place $(if $(R15_EQUIV_NETLIST),r15-finish)
 	@$(R15_EQUIV) equivalence
 
-r15-equivalence-bad: r15-place
+r15-equivalence-bad: r15-place $(if $(R15_EQUIV_NETLIST),r15-finish)
 	@$(R15_EQUIV) equivalence-bad
 
 # The gains gate of one state held closed.  The search ends undecided

@@ -74,12 +74,15 @@ r16-netlist-xcheck-bad: r16-synth
 
 # Release 1.6's placed netlist against its RTL, and with release 1.5's
 # known fault (smp_ready inverted), which must fail
+# A release whose layout takes a functional ECO after routing names its
+# final netlist in R16_EQUIV_NETLIST (flow/r19.mk).
+R16_EQUIV_NETLIST ?=
 R16_EQUIV = $(MAKE) --no-print-directory -o $(R16_DIR)/place/$(DESIGN_NAME).odb BUILD=$(R16_DIR) \
             DESIGN_JSON=$(R16_DESIGN) SYNTH_DIR=$(R16_SYNTH_DIR) SDC_FUNC=$(G950_SDC) \
-            EQUIV_DIR=$(R16_DIR)/equiv
+            EQUIV_DIR=$(R16_DIR)/equiv $(if $(R16_EQUIV_NETLIST),EQUIV_NETLIST=$(R16_EQUIV_NETLIST))
 
-r16-equivalence: r16-place
+r16-equivalence: r16-place $(if $(R16_EQUIV_NETLIST),r16-finish)
 	@$(R16_EQUIV) equivalence
 
-r16-equivalence-bad: r16-place
+r16-equivalence-bad: r16-place $(if $(R16_EQUIV_NETLIST),r16-finish)
 	@$(R16_EQUIV) equivalence-bad
