@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include tools/equiv.mk
 include flow/backend.mk
+include flow/func_eco.mk
 include tools/checks.mk
 include flow/own_checks.mk
 include flow/eco1.mk
@@ -20,6 +21,7 @@ include flow/r15_proof.mk
 include flow/r16.mk
 include tools/r16_checks.mk
 include flow/r17.mk
+include flow/r19.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/stcd.toml

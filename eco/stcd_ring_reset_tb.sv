@@ -2,14 +2,22 @@
 // stcd_ring_reset_tb.sv : request handshake across a single-domain reset
 // ==========================================================================
 
+// Cases A and B: a short ring or core reset after one answered write must
+// make no further access or response. Case C (OVERRUN_CASE = 1): a dropped
+// request sets the overrun flag, and a read of STATUS that a core reset
+// cuts, with rst_n falling at each offset of a sweep around the edge that
+// takes the read's last byte, must leave the flag for the next read of
+// STATUS unless its own answer carried it.
+
 `timescale 1ns/1ps
 
 module stcd_ring_reset_tb;
 
   // Core cycles by which the request toggle reaches the link after the
   // clearing flag, and ring cycles likewise for the acknowledge toggle.
-  parameter int LAG     = 0;
-  parameter int ACK_LAG = 0;
+  parameter int LAG          = 0;
+  parameter int ACK_LAG      = 0;
+  parameter bit OVERRUN_CASE = 1'b1;
 
   localparam realtime CLK_HALF   = 0.588;
   localparam realtime RING_HALF  = 10.0;
@@ -24,6 +32,22 @@ module stcd_ring_reset_tb;
   localparam logic [31:0] WRITE_RESPONSE = 32'h0081_03a7;
   localparam logic [31:0] READ_REQUEST   = 32'h0000_0500;
   localparam logic [31:0] READ_RESPONSE  = {24'h0080_05, READ_DATA};
+
+  // Case C: two reads sent back to back, of which the second is dropped,
+  // and reads of STATUS, whose bit 7 is the overrun flag that the request
+  // carries, as the register file builds it
+  localparam logic [7:0]  STATUS_ADDRESS  = 8'h09;
+  localparam logic [31:0] FIRST_READ      = 32'h0000_0000;
+  localparam logic [31:0] DROPPED_READ    = 32'h0000_0100;
+  localparam logic [31:0] STATUS_REQUEST  = 32'h0000_0900;
+
+  // rst_n falls at OFFSET_FIRST + k OFFSET_STEP ring cycles from the edge
+  // that takes the last byte of the read of STATUS, k = 0 .. OFFSETS - 1,
+  // and stays low for RESET_CYCLES ring cycles.
+  localparam real OFFSET_FIRST = -3.5;
+  localparam real OFFSET_STEP  = 0.125;
+  localparam int  OFFSETS      = 81;
+  localparam int  RESET_CYCLES = 8;
 
   // ------------------------------------------------------------------
   // Clocks and reset pins
@@ -204,7 +228,7 @@ module stcd_ring_reset_tb;
       acc_done <= acc_valid;
   end
 
-  assign acc_rdata  = READ_DATA;
+  assign acc_rdata  = (acc_addr == STATUS_ADDRESS) ? {acc_overrun, 7'b0000000} : READ_DATA;
   assign acc_status = 2'd0;
 
   always @(posedge clk) begin
@@ -355,6 +379,116 @@ module stcd_ring_reset_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Case C: overrun flag across a read of STATUS cut by a core reset
+  // ------------------------------------------------------------------
+
+  int answers_by_status [4] = '{0, 0, 0, 0};
+
+  // Waits up to 100 ring cycles for a response, then 10 more for any
+  // further one, and returns the one response, or fails.
+  task automatic take_response(input string name, output logic [31:0] response, output bit taken);
+    for (int cycle = 0; cycle < 100 && responses.size() == 0; cycle++)
+      @(posedge ring_clk);
+    repeat (10)
+      @(posedge ring_clk);
+    taken    = responses.size() == 1;
+    response = taken ? responses[0] : 32'h0;
+    if (responses.size() == 0)
+      fail($sformatf("%s: no response within 2 us", name));
+    else if (responses.size() > 1)
+      fail($sformatf("%s: %0d responses", name, responses.size()));
+  endtask
+
+  task automatic run_overrun_case(input int offset_index);
+    real         offset;
+    string       name;
+    int          first_failures;
+    logic [31:0] response;
+    logic [31:0] cut_response;
+    logic [31:0] expected;
+    bit          taken;
+    bit          flag_reported;
+    int          status;
+
+    offset = OFFSET_FIRST + offset_index * OFFSET_STEP;
+    name   = $sformatf("case C, rst_n falls %0.3f ring cycles from the last byte", offset);
+    first_failures = failures;
+    reset_both();
+    started   = 1'b1;
+    requested = 1'b1;
+
+    // The second read arrives while the first has no response: dropped,
+    // and the flag is set.
+    responses.delete();
+    for (int index = 3; index >= 0; index--) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = FIRST_READ[8*index +: 8];
+    end
+    for (int index = 3; index >= 0; index--) begin
+      @(negedge ring_clk);
+      ring_in_data  = DROPPED_READ[8*index +: 8];
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
+    take_response({name, ", first read"}, response, taken);
+    if (taken && response !== {24'h0080_00, READ_DATA})
+      fail($sformatf("%s, first read: response %08h, expected %08h",
+                     name, response, {24'h0080_00, READ_DATA}));
+
+    // The read of STATUS, with the reset pulse placed against the edge
+    // after the negative edge that presents the last byte
+    responses.delete();
+    @(negedge ring_clk);
+    fork
+      begin
+        for (int index = 3; index >= 0; index--) begin
+          ring_in_valid = 1'b1;
+          ring_in_data  = STATUS_REQUEST[8*index +: 8];
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'h00;
+      end
+      begin
+        #((3.0 + 0.5 + offset) * 2.0 * RING_HALF);
+        rst_n = 1'b0;
+        #(RESET_CYCLES * 2.0 * RING_HALF);
+        rst_n = 1'b1;
+      end
+    join
+    take_response({name, ", cut read of STATUS"}, response, taken);
+    status = response[21:20];
+    if (taken) begin
+      answers_by_status[status]++;
+      if (response[31:24] !== 8'h00 || response[23] !== 1'b1 || response[19:16] !== 4'h0 ||
+          response[15:8] !== STATUS_ADDRESS)
+        fail($sformatf("%s, cut read of STATUS: response %08h", name, response));
+      else if (status == 3)
+        fail($sformatf("%s, cut read of STATUS: refused, response %08h", name, response));
+      else if (status != 0 && response[7:0] !== 8'h00)
+        fail($sformatf("%s, cut read of STATUS: status %0d with data %02h", name, status, response[7:0]));
+      else if (status == 0 && response[7:0] !== 8'h80)
+        fail($sformatf("%s, cut read of STATUS: status 0 with data %02h, expected 80", name, response[7:0]));
+    end
+    flag_reported = taken && status == 0;
+    cut_response  = response;
+
+    // After the core reset has ended and the station has seen it
+    #(WATCH_TIME);
+    responses.delete();
+    send_packet(STATUS_REQUEST);
+    take_response({name, ", next read of STATUS"}, response, taken);
+    expected = {24'h0080_09, flag_reported ? 8'h00 : 8'h80};
+    if (taken && response !== expected)
+      fail($sformatf("overrun flag: %s, cut read answered %08h, next read of STATUS %08h, expected %08h",
+                     name, cut_response, response, expected));
+    requested = 1'b0;
+    $display("%s: cut read status %0d, %s", name, status, failures == first_failures ? "pass" : "fail");
+  endtask
+
+  // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
 
@@ -369,6 +503,18 @@ module stcd_ring_reset_tb;
     run_case("case B, core reset 3 ns",  1'b0, 3.0);
     run_case("case B, core reset 35 ns", 1'b0, 35.0);
 
+    // Every kind of answer must occur in the sweep, or the case did not
+    // reach what it tests.
+    if (OVERRUN_CASE) begin
+      for (int offset_index = 0; offset_index < OFFSETS; offset_index++)
+        run_overrun_case(offset_index);
+      $display("case C: cut reads of STATUS answered with status 0, 1, 2, 3: %0d, %0d, %0d, %0d",
+               answers_by_status[0], answers_by_status[1], answers_by_status[2], answers_by_status[3]);
+      for (int status = 0; status < 3; status++)
+        if (answers_by_status[status] == 0)
+          fail($sformatf("case C: no cut read of STATUS answered with status %0d", status));
+    end
+
     // A simulator may count errors without changing its exit status, so
     // a failed run ends with $fatal.
     if (failures == 0) begin
@@ -382,8 +528,8 @@ module stcd_ring_reset_tb;
 
   // watchdog
   initial begin
-    #100000;
-    fail("time limit of 100 us reached");
+    #1000000;
+    fail("time limit of 1 ms reached");
     $display("RING RESET CHECK FAIL: %s", first_reason);
     $fatal(1, "time limit");
   end

@@ -110,16 +110,24 @@ eco: $(ECO_DB)
 # Finish
 # ------------------------------------------------------------------
 
-FINAL_DB     := $(FINAL_DIR)/$(DESIGN_NAME).odb
-FINAL_INPUTS := $(ECO_DB) $(STAGE_COMMON) flow/finish.tcl
+# The finish starts from the ECO on the routed layout, or from a
+# functional ECO after it where FUNC_ECO_NEW names a patched RTL's
+# netlist (flow/func_eco.mk).
+FUNC_ECO_NEW    ?=
+FUNC_ECO_DIR    ?= $(BUILD)/func_eco
+FUNC_ECO_DB     := $(FUNC_ECO_DIR)/$(DESIGN_NAME).odb
+FINISH_START_DB := $(if $(FUNC_ECO_NEW),$(FUNC_ECO_DB),$(ECO_DB))
 
-$(FINAL_DIR)/inputs.md5: $(ECO_DB) FORCE
+FINAL_DB     := $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_INPUTS := $(FINISH_START_DB) $(STAGE_COMMON) flow/finish.tcl
+
+$(FINAL_DIR)/inputs.md5: $(FINISH_START_DB) FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),$(PNR_VERSION))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.md5
 	@echo "Finish"
 	@rm -f $@
-	@$(call run_layout,finish,$(FINAL_DIR),INPUT_DB=$(ECO_DB) $(MODES_ENV))
+	@$(call run_layout,finish,$(FINAL_DIR),INPUT_DB=$(FINISH_START_DB) $(MODES_ENV))
 	@grep -E "^(Timing|Cells|Limits|Route) |^Design area" $(FINAL_DIR)/finish.log
 
 .PHONY: finish

@@ -14,8 +14,10 @@
 # with release 1.2's spare map, RELEASE=1.5 the clock-gated respin of
 # flow/r15.mk, with its own spare map, RELEASE=1.6 the 950 MHz grade of
 # release 1.5 (flow/r16.mk), with its spare map and the grade's
-# functional constraints, and RELEASE=1.7 and 1.8 releases 1.5 and 1.6
-# with the ring link's mended guard (flow/r17.mk).  Release 1.1's set,
+# functional constraints, RELEASE=1.7 and 1.8 releases 1.5 and 1.6
+# with the ring link's mended guard (flow/r17.mk), and RELEASE=1.9 and
+# 1.10 releases 1.7 and 1.8 with the functional ECO that keeps the
+# overrun flag (flow/r19.mk).  Release 1.1's set,
 # from ECO 1's layout, is collected at its commit d7c2a81.
 RELEASE ?= 1.0
 HANDOFF_SDC_FUNC := $(SDC_FUNC)
@@ -94,10 +96,29 @@ HANDOFF_VIEWS_SOURCE   := $(R18_VIEWS)
 HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r18/report.json
 HANDOFF_SPARE_ARGS      = $(R18_SPARE_ARGS)
 HANDOFF_SDC_FUNC       := $(G950_SDC)
+else ifeq ($(RELEASE),1.9)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.9
+HANDOFF_FINAL_DB       := $(R19_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R19_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R19_GDS)
+HANDOFF_VIEWS_DIR      := $(R19_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R19_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r19/report.json
+HANDOFF_SPARE_ARGS      = $(R19_SPARE_ARGS)
+else ifeq ($(RELEASE),1.10)
+HANDOFF_DIR            ?= $(BUILD)/handoff-1.10
+HANDOFF_FINAL_DB       := $(R110_FINAL_DB)
+HANDOFF_FINAL_DIR      := $(R110_FINAL_DIR)
+HANDOFF_GDS_SOURCE     := $(R110_GDS)
+HANDOFF_VIEWS_DIR      := $(R110_VIEWS_DIR)
+HANDOFF_VIEWS_SOURCE   := $(R110_VIEWS)
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/r110/report.json
+HANDOFF_SPARE_ARGS      = $(R110_SPARE_ARGS)
+HANDOFF_SDC_FUNC       := $(G950_SDC)
 else ifeq ($(RELEASE),1.1)
 $(error RELEASE 1.1: ECO 1's layout rules are outside the build; collect its set at commit d7c2a81)
 else
-$(error RELEASE is 1.0 or 1.2 to 1.8, not $(RELEASE))
+$(error RELEASE is 1.0 or 1.2 to 1.10, not $(RELEASE))
 endif
 
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)-bad
@@ -164,7 +185,7 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/$(DESIGN_NAME)_manifest.txt
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_SS_LIB) $(HANDOFF_FF_LIB) \
                  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_PINS) $(HANDOFF_SDC)
 
-ifneq ($(filter 1.2 1.3 1.4 1.5 1.6 1.7 1.8,$(RELEASE)),)
+ifneq ($(filter 1.2 1.3 1.4 1.5 1.6 1.7 1.8 1.9 1.10,$(RELEASE)),)
 HANDOFF_SPARES := $(HANDOFF_DIR)/$(DESIGN_NAME)_spares.txt
 HANDOFF_FILES  += $(HANDOFF_SPARES)
 

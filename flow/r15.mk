@@ -68,7 +68,7 @@ $(R15_SYNTH_DIR)/done.md5: $(R15_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(R15_DESIGN) SYNTH_DIR=$(R15_SYNTH_DIR)
 	$(call stamp,$@,$(R15_NETLIST),)
 
-r15-synth: $(R15_SYNTH_DIR)/done.md5
+r15-synth: $(R15_SYNTH_DIR)/done.md5 $(R15_LAYOUT_PREREQ)
 
 # Cells of release 1.5's netlist against release 1.1's, by kind and by
 # unit
@@ -85,9 +85,23 @@ r15-synth-cells: r15-synth eco1-synth
 # 1.5's netlist, under one settings file: the router's, release 1.2's,
 # release 1.4's steps and settings, the router's own settings of release
 # 1.4, and release 1.5's settings, in that order.
+# A later release whose layout is an earlier release's with a functional
+# ECO on top (flow/r19.mk) names that release's design description and
+# synthesis folder (R15_LAYOUT_DESIGN, R15_LAYOUT_SYNTH_DIR), the target
+# that makes them (R15_LAYOUT_PREREQ), and the settings of its ECO
+# (R15_FUNC_ECO_SETTINGS), whose new netlist is its own synthesis.  A
+# release of its own layout leaves them empty.
+R15_LAYOUT_DESIGN     ?=
+R15_LAYOUT_SYNTH_DIR  ?=
+R15_LAYOUT_PREREQ     ?=
+R15_FUNC_ECO_SETTINGS ?=
+R15_FUNC_ECO_VARS      = $(if $(R15_LAYOUT_SYNTH_DIR),FUNC_ECO_NEW=$(R15_NETLIST) \
+                           FUNC_ECO_SETTINGS=$(R15_FUNC_ECO_SETTINGS))
+
 R15_SETTINGS := $(R15_DIR)/layout_settings.tcl
-R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_DIR) DESIGN_JSON=$(R15_DESIGN) \
-           SYNTH_DIR=$(R15_SYNTH_DIR) CTS_START_DB=$(R15_DIR)/spares/$(DESIGN_NAME).odb \
+R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_DIR) DESIGN_JSON=$(or $(R15_LAYOUT_DESIGN),$(R15_DESIGN)) \
+           SYNTH_DIR=$(or $(R15_LAYOUT_SYNTH_DIR),$(R15_SYNTH_DIR)) $(R15_FUNC_ECO_VARS) \
+           CTS_START_DB=$(R15_DIR)/spares/$(DESIGN_NAME).odb \
            LAYOUT_HOOKS=$(R15_SETTINGS)
 
 R15_BASE_SETTING_FILES := $(LAYOUT_HOOKS) flow/r12_settings.tcl flow/r14_steps.tcl flow/r14_settings.tcl \

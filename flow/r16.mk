@@ -62,7 +62,7 @@ $(R16_SYNTH_DIR)/done.md5: $(R16_DESIGN) FORCE
 	    SDC_FUNC=$(G950_SDC)
 	$(call stamp,$@,$(R16_NETLIST),)
 
-r16-synth: $(R16_SYNTH_DIR)/done.md5
+r16-synth: $(R16_SYNTH_DIR)/done.md5 $(R16_LAYOUT_PREREQ)
 
 # Cells of release 1.6's netlist against the grade's and release 1.5's,
 # by kind and by unit
@@ -78,9 +78,18 @@ r16-synth-cells: r16-synth
 # Release 1.2's stages and spare stage in a make of their own, on
 # release 1.6's netlist and the grade's constraints, under one settings
 # file: release 1.5's files in their order, then release 1.6's.
+# A later release whose layout is an earlier release's with a functional
+# ECO on top names them as for release 1.5 (flow/r15.mk).
+R16_LAYOUT_DESIGN     ?=
+R16_LAYOUT_SYNTH_DIR  ?=
+R16_LAYOUT_PREREQ     ?=
+R16_FUNC_ECO_SETTINGS ?=
+R16_FUNC_ECO_VARS      = $(if $(R16_LAYOUT_SYNTH_DIR),FUNC_ECO_NEW=$(R16_NETLIST) \
+                           FUNC_ECO_SETTINGS=$(R16_FUNC_ECO_SETTINGS))
+
 R16_SETTINGS := $(R16_DIR)/layout_settings.tcl
-R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_DIR) DESIGN_JSON=$(R16_DESIGN) \
-           SYNTH_DIR=$(R16_SYNTH_DIR) SDC_FUNC=$(G950_SDC) \
+R16_MAKE = $(MAKE) --no-print-directory BUILD=$(R16_DIR) DESIGN_JSON=$(or $(R16_LAYOUT_DESIGN),$(R16_DESIGN)) \
+           SYNTH_DIR=$(or $(R16_LAYOUT_SYNTH_DIR),$(R16_SYNTH_DIR)) $(R16_FUNC_ECO_VARS) SDC_FUNC=$(G950_SDC) \
            CTS_START_DB=$(R16_DIR)/spares/$(DESIGN_NAME).odb LAYOUT_HOOKS=$(R16_SETTINGS)
 
 # A later release's own settings (R16_MORE_SETTINGS) and a trial's
