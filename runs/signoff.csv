@@ -152,3 +152,37 @@ stcd_r18,setup_slack_ns,0.040032
 stcd_r18,synth_cells,61694
 stcd_r18,timed_endpoints,45696
 stcd_r18,wire_length_um,464074
+stcd_r19,bench_capacity_mbps,425.34
+stcd_r19,bench_steps_per_cycle,1.0004
+stcd_r19,bench_traffic_end_ns,27132.1
+stcd_r19,bench_traffic_start_ns,6455.2
+stcd_r19,cell_area_um2,9966.67
+stcd_r19,core_area_um2,28407.7
+stcd_r19,die_area_um2,29914.2
+stcd_r19,excepted_endpoints,3082
+stcd_r19,exceptions,15
+stcd_r19,hold_slack_ns,0.009297
+stcd_r19,max_delays_ns,31.176
+stcd_r19,period_ns,1.176
+stcd_r19,power_mw,62.6853
+stcd_r19,setup_slack_ns,0.049367
+stcd_r19,synth_cells,60932
+stcd_r19,timed_endpoints,45696
+stcd_r19,wire_length_um,443550
+stcd_r110,bench_capacity_mbps,475.48
+stcd_r110,bench_steps_per_cycle,1.0004
+stcd_r110,bench_traffic_end_ns,24951.9
+stcd_r110,bench_traffic_start_ns,6455.2
+stcd_r110,cell_area_um2,10128.5
+stcd_r110,core_area_um2,28407.7
+stcd_r110,die_area_um2,29914.2
+stcd_r110,excepted_endpoints,3082
+stcd_r110,exceptions,15
+stcd_r110,hold_slack_ns,0.007466
+stcd_r110,max_delays_ns,31.052
+stcd_r110,period_ns,1.052
+stcd_r110,power_mw,69.2362
+stcd_r110,setup_slack_ns,0.040032
+stcd_r110,synth_cells,61653
+stcd_r110,timed_endpoints,45696
+stcd_r110,wire_length_um,464087
