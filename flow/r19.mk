@@ -119,3 +119,25 @@ ifneq ($(R16_DIR),$(R110_DIR))
 $(R110_FINAL_DB) $(R110_GDS) $(R110_VIEWS):
 	@test -s $@ || { echo "Release 1.10: no $@, run make r110"; exit 1; }
 endif
+
+# ------------------------------------------------------------------
+# Pictures of the cells that the functional ECO added
+# ------------------------------------------------------------------
+
+# $(call func_eco_picture,RELEASE DIR,IMAGE)
+define func_eco_picture
+env QT_QPA_PLATFORM=offscreen SETTINGS=flow/settings.tcl \
+    DEF=$(1)/final/$(DESIGN_NAME).def CELLS=$(1)/func_eco/added_cells.txt \
+    IMAGE=$(2) WIDTH=$(PICTURE_WIDTH) \
+    openroad -threads 2 -exit -no_splash -no_init scripts/eco_picture.tcl \
+    > $(1)/func_eco/picture.log 2>&1 \
+    || { tail -5 $(1)/func_eco/picture.log; exit 1; }
+endef
+
+.PHONY: r19-eco-picture r110-eco-picture
+
+r19-eco-picture: $(R19_FINAL_DB)
+	@$(call func_eco_picture,$(R19_DIR),doc/eco_cells_r19.png)
+
+r110-eco-picture: $(R110_FINAL_DB)
+	@$(call func_eco_picture,$(R110_DIR),doc/eco_cells_r110.png)
