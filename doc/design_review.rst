@@ -282,3 +282,15 @@ findings below were reported, and the rows give what was done with each.
        and the lag it covers (releases 1.7 and 1.8).
      - ``make ring-check`` (lags of 0 to 2 core cycles, ring and core
        resets) and ``make ring-check-bad`` (release 1.5's copy fails)
+   * - DR-26
+     - The station cleared the overrun flag when it took a read of
+       ``STATUS`` and put it back only for the status 1 answer. A read that
+       a core reset cut was answered with status 2 and data 0 and still
+       took the flag, whether or not the core made the access, so that
+       overrun was never reported (releases 1.0 to 1.8).
+     - medium
+     - Both answers without data, status 1 and 2, put the flag back, and an
+       overrun that comes meanwhile stays set (releases 1.9 and 1.10).
+     - ``make ring-check`` (case C: the cut read swept over 81 offsets
+       around its last byte) and ``make ring-check-bad`` (release 1.7's
+       copy loses the flag)

@@ -235,9 +235,7 @@ Second request before a response            Dropped, overrun flag set.
 ==========================================  =========================================================
 
 The windows of the core reset rows were measured on the ring station and
-ring link alone over 40 clock phases (run record R36). A read of ``STATUS``
-that a core reset cuts takes the overrun flag with it even when no access
-was made, so that overrun is not reported.
+ring link alone over 40 clock phases (run record R36).
 
 6 Resets
 ========

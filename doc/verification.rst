@@ -167,7 +167,11 @@ setup-margin and RAM checks on the final layout, the setup margin at
 netlist X check, equivalence and gate proof on its copy and netlist.
 Releases 1.7 and 1.8 run release 1.5's and 1.6's checks on their own copies
 and layouts (``make r17-signoff``, ``make r18-signoff``), and the ring reset
-check on both copies.
+check on both copies without its overrun case. Releases 1.9 and 1.10 run
+the same checks on their copies and on layouts that hold their functional
+ECO (``make r19-signoff``, ``make r110-signoff``): the equivalence check
+reads the final netlist, which holds the ECO, and the ring reset check runs
+with its overrun case.
 
 ==============================  ==================================================  ======================
 Check                           Content                                             Target
@@ -252,14 +256,24 @@ Check                           Content                                         
                                 gate's clock at SS on the final layout, with the    ``make r16-enable-paths-``
                                 new gates' groups summed up; fails on the same      ``bad``
                                 layout timed at 0.952 ns (16 gains enables short)
-``ring-check``                  the ring station and ring link of releases 1.7's    ``.ci/run``,
-                                and 1.8's copies, with both reset synchronisers,    ``make r17-signoff``,
-                                after one answered write: ring resets of 3, 20 and  ``make r18-signoff``,
+``ring-check``                  the ring station and ring link of releases 1.9's    ``.ci/run``,
+                                and 1.10's copies, with both reset synchronisers,   ``make r19-signoff``,
+                                after one answered write: ring resets of 3, 20 and  ``make r110-signoff``,
                                 35 ns and core resets of 3 and 35 ns, with the      ``make ring-check-bad``
                                 request toggle 0, 1 or 2 core cycles behind the
                                 clearing flag; no access or response without a
                                 request, and one read answered after each reset;
-                                fails on release 1.5's copy at 2 cycles
+                                then the overrun case: a dropped request sets the
+                                flag, and a read of STATUS is cut by a core reset
+                                falling at 81 offsets from -3.5 to +6.5 ring
+                                cycles of its last byte; the next read of STATUS
+                                returns 0x80 unless the cut read's answer carried
+                                it, and status 0, 1 and 2 answers must all occur;
+                                fails on release 1.5's copy at 2 cycles (a
+                                replayed access) and on release 1.7's copy (the
+                                flag lost after each status 2 answer).
+                                ``make ring-check-r17`` runs the first part on
+                                releases 1.7's and 1.8's copies
 ==============================  ==================================================  ======================
 
 ``make hold-classes`` is a report, not a check. It counts the hold buffers
@@ -314,10 +328,20 @@ endpoint again without them (run record R07).
   ring cycles late, beyond the one cycle that the constraints allow, saw
   the station take the toggle's clearing for the answer to a read issued
   just after a core reset, whose response was still right because the core
-  had answered within a few core cycles.
+  had answered within a few core cycles. Its overrun case has the same
+  limits: one phase of the two clocks, one reset width of 8 ring cycles
+  and a register file stub that returns the flag in bit 7 of ``STATUS``
+  as the register file does. The testbench in ``tb/`` passed on every
+  release that lost the flag, since it accepts either answer near a core
+  reset (above).
 - The equivalence check gives no answer, which fails, rather than a witness
   for faults deep in the state array; only a fault at a port was seen to give
-  a difference.
+  a difference. Release 1.7's final netlist, which lacks the overrun mend,
+  against release 1.9's RTL ended undecided at the budget of 420 s (R42), so
+  the check was not seen to tell the two apart; the ring reset check's
+  overrun case shows the change on the RTL, and the sign-off command's
+  equivalence check proved each final layout's netlist equal to the
+  release's synthesized netlist.
 - The four-state reset check is X-optimistic on RTL, covers both resets
   together at one phase, and leaves single resets to the testbench.
 - The scan flush is a zero-delay run. Shift-mode timing is left to the
