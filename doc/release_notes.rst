@@ -11,9 +11,9 @@ for four receiver channels, one trellis step per cycle. Release 1.0 fixed
 its die, core, pins, pin order and RAM places, and every later release is
 laid out under that boundary, so the ports, pins and outline that the
 integrator sees do not change.
-Releases 1.0, 1.1, 1.2, 1.4, 1.5 and 1.7 run at 850 MHz and decode
-425 Mb/s. Releases 1.3, 1.6 and 1.8 are the 950 MHz grade, which decodes
-475 Mb/s. Every
+Releases 1.0, 1.1, 1.2, 1.4, 1.5, 1.7 and 1.9 run at 850 MHz and decode
+425 Mb/s. Releases 1.3, 1.6, 1.8 and 1.10 are the 950 MHz grade, which
+decodes 475 Mb/s. Every
 figure below names the run that measured it, and the runs are recorded in
 ``runs/``.
 
@@ -393,7 +393,7 @@ the gate proof, added after it, passed in R32's clone. R31, the same
 target from a clean checkout of 9be69a9 with ``--record``, gave the same
 verdict, layout and figures; its own checks failed on the equivalence
 check's bad input of that commit alone, one gains gate held closed, which
-the search left undecided (section 9). ``make handoff RELEASE=1.5`` in
+the search left undecided (section 10). ``make handoff RELEASE=1.5`` in
 R31's clone wrote the set with its spare map and manifest. In R32's clone
 ``make eco1-finish``, ``make r12-finish``, ``make g950-finish`` and ``make
 r14-finish`` rebuilt releases 1.1 to 1.4 with the DEFs of R15
@@ -633,8 +633,117 @@ flip-flop, so chain 7 holds 1,367 flip-flops and the other chains 1,368.
 The worst state loop of release 1.7 is 48 ps below release 1.5's, and the
 power and area margins of both rest on their placements.
 
-9 Closed and open
-=================
+9 Releases 1.9 and 1.10, the overrun flag kept on a cut read
+=============================================================
+
+Releases 1.9 and 1.10 are releases 1.7 and 1.8 with one RTL change in the
+ring station, brought into their routed layouts by a functional ECO (run
+record R41 to R44). Release 1.9 replaces release 1.7 as the 850 MHz
+product and release 1.10 replaces release 1.8 as the 950 MHz product.
+
+The station takes the overrun flag of ``STATUS`` with a read of
+``STATUS`` and puts it back when the read is answered without data.
+``eco/stcd_r19.patch`` puts it back with both such answers, status 1 and
+status 2, where releases 1.0 to 1.8 lost it with a status 2 answer to a
+read that a core reset cut (design review DR-26). An overrun that comes
+meanwhile stays set, and a read answered with status 0 still clears the
+flag. Release 1.10's source is release 1.9's, byte for byte (``make
+r110-rtl-same``).
+
+``make ring-check`` now adds an overrun case to the ring reset check on
+releases 1.9's and 1.10's copies. Two reads sent back to back set the
+flag, since the second is dropped, and a read of ``STATUS`` is then cut by
+a core reset of 8 ring cycles whose fall is swept over 81 offsets, from
+3.5 ring cycles before to 6.5 after the edge that takes the read's last
+byte. The next read of ``STATUS`` must return 0x80 unless the cut read's
+own answer carried the flag, and the sweep must see answers of status 0,
+1 and 2. Both copies pass at every lag, with 38, 19 and 24 answers of
+status 0, 1 and 2. Release 1.7's copy fails after each of its 24 status 2
+answers (``make ring-check-bad``: "cut read answered 00a00900, next read
+of STATUS 00800900, expected 00800980").
+
+Each release takes its predecessor's routed layout as it is, since a new
+layout of release 1.9's netlist at release 1.7's settings missed the power
+and area goals (R41). ``make r19`` rebuilds release 1.7's layout in ``build/r19`` from release
+1.7's netlist and settings, which gives R37's DEF up to the routed ECO
+stage, and a functional ECO stage then runs before the finish
+(``flow/func_eco.mk``). It compares release 1.7's and release 1.9's
+netlists point by point (``scripts/eco_cones.py``, as for ECO 1), finds
+the one point that changed, the next value of the station's
+``overrun_q``, copies its cone into the layout, places the new cells
+beside their connections without moving a cell, routes the changed nets
+and repairs where a margin is missed (``flow/func_eco.tcl``, ECO 1's
+script with hold cells traced through in the scan chains, and
+``flow/r19_eco_settings.tcl``). Release 1.10 takes release 1.8's layout
+the same way (``make r110``).
+
+=============================  ==================  ==================
+ECO                            Release 1.9         Release 1.10
+=============================  ==================  ==================
+Layout it starts from          release 1.7 (R37)   release 1.8 (R40)
+Points changed                 1                   1
+Cells added                    10                  7
+Cells removed                  6                   6
+Cells moved or resized         0                   0
+Nets routed again              32                  27
+Router violations              0                   0
+Worst setup before and after   +45.4 / +45.4 ps    +29.3 / +29.3 ps
+Worst hold before and after    +10.1 / +10.1 ps    +10.1 / +10.1 ps
+=============================  ==================  ==================
+
+The ECO adds cells in free sites of the core, so it changes the base
+layers; no spare cell is used, and the spare map is the predecessor's.
+The equivalence check reads the final netlist, which holds the ECO, and
+proved it equal to the release's RTL.
+
+``make r19-signoff`` and ``make r110-signoff`` rebuild release 1.0's
+layout, the predecessor's netlist and layout, the release's netlist and
+its ECO, run the sign-off command on ``signoff/stcd_r19.toml`` or
+``signoff/stcd_r110.toml`` (release 1.7's or 1.8's limits, ``[frozen]``
+table and goals) and every own check, with the ring reset check and its
+overrun case. Releases 1.9 and 1.10 are commit ce0dfdf. One ``make
+r19-signoff`` from a clean checkout of it gave **SIGNOFF PASS**, 28 checks
+passed with the frozen check and the six goals, and every own check passed
+(run R43, 85 minutes beside R44, DEF MD5 ``008289df...``). One ``make
+r110-signoff`` from another clean checkout of it gave **SIGNOFF PASS**, 28
+checks passed with the frozen check and the six goals, and every own check
+passed (run R44, DEF MD5 ``d1bfeac0...``). The sign-off's equivalence
+check proved each final layout's netlist equal to the release's own
+synthesized netlist, register by register. The table compares releases
+1.9 and 1.10 with releases 1.7 and 1.8.
+
+===============================  ==================  ==================  ==================  ==================
+Figure                           Release 1.7 (R37)   Release 1.9 (R43)   Release 1.8 (R40)   Release 1.10 (R44)
+===============================  ==================  ==================  ==================  ==================
+Core clock                       1.176 ns            1.176 ns            1.052 ns            1.052 ns
+Power at the workload            62.69 mW            62.69 mW            69.24 mW            69.24 mW
+Goal                             62.75 mW            62.75 mW            69.57 mW            69.57 mW
+Cell area                        9,966.4 um2         9,966.7 um2         10,128.5 um2        10,128.5 um2
+Goal                             9,990.6 um2         9,990.6 um2         10,131.7 um2        10,131.7 um2
+Hold at FF                       +9.3 ps             +9.3 ps             +7.5 ps             +7.5 ps
+Setup at SS                      +49.4 ps            +49.4 ps            +40.0 ps            +40.0 ps
+Setup at SS, own check           +45.2 ps            +45.2 ps            +29.1 ps            +29.1 ps
+Worst ACS state loop             +79.5 ps            +79.5 ps            +86.3 ps            +86.3 ps
+Worst gate enable                +51.4 ps            +51.4 ps            +29.1 ps            +29.1 ps
+Hold buffers                     761                 761                 675                 675
+SLVT share                       3.7%                3.7%                8.1%                8.1%
+Leakage                          1.132 mW            1.132 mW            1.167 mW            1.167 mW
+Static IR drop VDD / VSS         1.70% / 0.69%       1.70% / 0.69%       1.91% / 0.78%       1.91% / 0.78%
+Synthesized cells                60,729              60,932              61,694              61,653
+Signal wire                      443,530 um          443,550 um          464,074 um          464,087 um
+Mutants caught                   29/30, 15/20        29/30, 15/20        29/30, 15/20        29/30, 15/20
+===============================  ==================  ==================  ==================  ==================
+
+The synthesized cells of releases 1.9 and 1.10 are those of their own
+synthesis, which the sign-off reads; their layouts hold release 1.7's and
+1.8's synthesis with the ECO's cones. Power, cell area and timing stay
+within 0.001 mW, 0.3 um2 and 0.1 ps of the predecessor's, the signal wire
+grows by 20 and 13 um, and the margins stay those of releases 1.7 and
+1.8: 0.065 mW of power for release 1.9 and 3.2 um2 of cell area for
+release 1.10.
+
+10 Closed and open
+==================
 
 Closed in release 1.0:
 
@@ -739,22 +848,37 @@ Closed for releases 1.7 and 1.8:
 - The interface specification gives the ring station's response time and
   the windows around a core reset in ring_clk cycles (R36).
 
+Closed for releases 1.9 and 1.10:
+
+- The overrun flag lost on a read of STATUS that a core reset cut (DR-26):
+  both answers without data put the flag back, and the ring reset check's
+  overrun case passes on both copies and fails on release 1.7's (section
+  9).
+- Both brought into their predecessors' routed layouts by a functional ECO
+  and signed off under the same limits, goals and frozen boundary, with
+  every own check: release 1.9 at 62.69 mW (goal 62.75), 9,966.7 um2
+  (goal 9,990.6), hold at FF +9.3 ps (R43); release 1.10 at 69.24 mW (goal
+  69.57), 10,128.5 um2 (goal 10,131.7), hold at FF +7.5 ps (R44).
+
 Open, or resting on estimates:
 
-- Releases 1.5 and 1.6 carry the ring reset replay; releases 1.7 and 1.8
-  replace them. Release 1.7's power margin is 0.065 mW and release 1.8's
-  cell area margin 3.2 um2, both resting on their placements: release
-  1.7's first layout at release 1.5's settings drew 62.973 mW, and release
-  1.8's at release 1.6's settings came 1.3 um2 over its area goal (run
-  record R36 to R40). Release 1.7's worst state loop is +79.5 ps (release
-  1.5: +127.5 ps).
+- Releases 1.5 and 1.6 carry the ring reset replay, and releases 1.0 to 1.8
+  lose the overrun flag on a cut read of STATUS; releases 1.9 and 1.10
+  replace them. Release 1.9's power margin is 0.065 mW and release 1.10's
+  cell area margin 3.2 um2, both resting on release 1.7's and 1.8's
+  placements: release 1.7's first layout at release 1.5's settings drew
+  62.973 mW, release 1.8's at release 1.6's settings came 1.3 um2 over its
+  area goal (run record R36 to R40), and a new layout of release 1.9's
+  netlist at release 1.7's settings drew 62.952 mW with 57 um2 more area
+  (R41). Release 1.9's worst state loop is +79.5 ps (release 1.5:
+  +127.5 ps).
+- The functional ECO of releases 1.9 and 1.10 adds cells in free sites, so
+  it changes the base layers; a fix on the metal layers alone would have
+  had to use the spare cells, which stay unused.
 - No check measures on a layout the skew between a handshake's toggle and
   its clearing flag; the functional constraints bound each net to one core
   period, which the mended request detector covers. The ring reset check
   models the skew with a shift register in a zero-delay run.
-- A read of STATUS answered with status 2 after a core reset clears the
-  overrun flag even when no access was made (interface specification,
-  section 5).
 
 - Release 1.4's power at the workload is 63.17 mW against its goal of
   62.75 mW (``stcd_r14:goals:power_mw`` in ``signoff/pending``, section 5);
@@ -817,8 +941,10 @@ Open, or resting on estimates:
   Windows that no draw reached were not checked.
 - ``signoff/pending`` holds one row of the project's own, ``size-limit``:
   the locked planned size of 100,000 cells is twice the requirements'
-  "about 50,000 cells". Releases 1.7 and 1.8 synthesize 60,729 and
-  61,694 cells (R37, R40), within 1.5 x 50,000.
+  "about 50,000 cells". Releases 1.9 and 1.10 synthesize 60,932 and
+  61,653 cells (R43, R44), within 1.5 x 50,000; their layouts hold
+  release 1.7's and 1.8's netlists of 60,729 and 61,694 cells with the
+  ECO's changes.
 - Power, IR drop and every path through a RAM are estimates, because the
   ASAP7 fakeram macros have a typical view only. The RAM power is their
   Liberty power (2.4 mW each) plus the 6 mW and 2 mW per macro that the
@@ -838,11 +964,12 @@ Open, or resting on estimates:
 - The known weaknesses of the testbench, the equivalence check and the
   own checks are listed in the STCD verification document, section 4.
 
-10 Hand-off
+11 Hand-off
 ===========
 
 An integrator builds the hand-off set of release 1.0, 1.2, 1.3, 1.4, 1.5,
-1.6, 1.7 or 1.8 from a clean checkout with the commands below, and release
+1.6, 1.7, 1.8, 1.9 or 1.10 from a clean checkout with the commands below,
+and release
 1.1's at its commit d7c2a81 with ``make eco1-signoff`` and ``make handoff
 RELEASE=1.1``::
 
@@ -870,7 +997,13 @@ RELEASE=1.1``::
     make r18-signoff
     make handoff RELEASE=1.8
 
-``build/handoff`` (``build/handoff-1.2`` to ``build/handoff-1.8``) then
+    make r19-signoff
+    make handoff RELEASE=1.9
+
+    make r110-signoff
+    make handoff RELEASE=1.10
+
+``build/handoff`` (``build/handoff-1.2`` to ``build/handoff-1.10``) then
 holds the GDS, the LEF abstract, the Liberty views at SS and FF, the
 netlist, the SPEF (nominal extraction, the kit's one set), the plain SDC of
 each mode, the south pin order and a manifest with each file's SHA-256, the
@@ -879,17 +1012,17 @@ reads into a plain timing session with no warning and gives the layout's
 worst setup and hold slack of its mode within 5 ps, once the router's delay
 for inputs that switch together is taken out of the layout's figure. The
 set's ``logs/layout_timing.txt`` gives each figure with and without that
-delay, which a plain timer does not model. Release 1.2's to 1.8's sets also
-hold ``stcd_spares.txt``, every spare's name, kind, cell, group and place;
-release 1.3's, 1.6's and 1.8's ``stcd_func.sdc`` is the grade's, at
-1.052 ns. The STCD
+delay, which a plain timer does not model. Release 1.2's to 1.10's sets
+also hold ``stcd_spares.txt``, every spare's name, kind, cell, group and
+place; release 1.3's, 1.6's, 1.8's and 1.10's ``stcd_func.sdc`` is the
+grade's, at 1.052 ns. The STCD
 integration notes give the boundary timing, the abstract, the supply straps,
 the scan chains and the spares.
 
-11 Make targets and pictures
+12 Make targets and pictures
 ============================
 
-The make targets of releases 1.0 to 1.8 are listed below. The landing
+The make targets of releases 1.0 to 1.10 are listed below. The landing
 test, ``make test``, is given in the README. ECO 1's layout targets
 (``make eco1``, ``make eco1-signoff``, ``make eco1-compare``) are in
 ``flow/eco1_layout.mk`` outside the build and run at release 1.1's commit
@@ -970,8 +1103,18 @@ Target                        Result
                               (``make r17``, ``make r17-signoff``, ``make r17-picture``)
 ``make r18-TARGET``           release 1.6's ``r16-TARGET`` for release 1.8 in ``build/r18``
                               (``make r18``, ``make r18-signoff``, ``make r18-picture``)
-``make ring-check``           the ring reset check on releases 1.7's and 1.8's copies (CI,
-                              with release 1.5's copy failing it, ``make ring-check-bad``)
+``make r19-TARGET``           release 1.5's ``r15-TARGET`` for release 1.9 in ``build/r19``
+                              (``make r19``, ``make r19-signoff``, ``make r19-picture``),
+                              on release 1.7's layout with the functional ECO
+``make r110-TARGET``          release 1.6's ``r16-TARGET`` for release 1.10 in
+                              ``build/r110``, on release 1.8's layout with the functional ECO
+``make r19-eco-picture``      the cells that release 1.9's ECO added (also
+                              ``make r110-eco-picture``)
+``make ring-check``           the ring reset check with its overrun case on releases 1.9's
+                              and 1.10's copies (CI, with release 1.5's and 1.7's copies
+                              failing it, ``make ring-check-bad``)
+``make ring-check-r17``       the ring reset check without the overrun case on releases
+                              1.7's and 1.8's copies, as they were signed off
 ============================  ==============================================================
 
 The pictures of each release are listed below. Release 1.0's floorplan
@@ -990,4 +1133,9 @@ Release  Pictures                                                Target
 1.6      ``doc/floorplan_r16.png``, ``doc/layout_r16.png``       ``make r16-picture``
 1.7      ``doc/floorplan_r17.png``, ``doc/layout_r17.png``       ``make r17-picture``
 1.8      ``doc/floorplan_r18.png``, ``doc/layout_r18.png``       ``make r18-picture``
+1.9      ``doc/floorplan_r19.png``, ``doc/layout_r19.png``,      ``make r19-picture``,
+         ``doc/eco_cells_r19.png``, the cells that the ECO       ``make r19-eco-picture``
+         added
+1.10     ``doc/floorplan_r110.png``, ``doc/layout_r110.png``,    ``make r110-picture``,
+         ``doc/eco_cells_r110.png``                              ``make r110-eco-picture``
 =======  ======================================================  ======================
