@@ -54,6 +54,10 @@ R37  0792382    sign-off PASS  +49.4     0         +9.3       5         0    16,
 R38  4b7f1ff    sign-off FAIL  +31.6     0         +3.6       2         0    17,156 um2  ``r36_release17_18.rst``
 R39  work tree  trials         +40.0     0         +7.5       2         --   17,151 um2  ``r36_release17_18.rst``
 R40  0a87acd    sign-off PASS  +40.0     0         +7.5       2         0    17,151 um2  ``r36_release17_18.rst``
+R41  work tree  layout         +55.8     0         +10.1      18        0    --          ``r41_release19_110.rst``
+R42  work tree  ECO            +45.4     0         +10.1      5         0    --          ``r41_release19_110.rst``
+R43  ce0dfdf    sign-off PASS  +49.4     0         +9.3       5         0    16,989 um2  ``r41_release19_110.rst``
+R44  ce0dfdf    sign-off PASS  +40.0     0         +7.5       2         0    17,151 um2  ``r41_release19_110.rst``
 ===  =========  =============  ========  ========  =========  ========  ===  ==========  ===================================
 
 R04 ran on commit a23c93e with the flow changes of its record in the work
@@ -125,6 +129,17 @@ check alone), and R40 signed off release 1.8 with ``--record`` (rows
 ``stcd_r18``). Their overflow is the global route stage's tracks over the
 adjusted capacity, every one with free tracks; detailed routing left no
 violation.
+
+R41 to R44 are releases 1.9 and 1.10, releases 1.7 and 1.8 with the
+overrun flag kept on a cut read of STATUS: R41 laid out release 1.9's
+netlist anew at release 1.7's settings, which missed the power and area
+goals (its row gives the flow's figures after the finish stage; its area
+was not measured by the sign-off), R42 ran the functional ECO on release
+1.7's and 1.8's layouts in the working folder (its row gives release
+1.9's ECO by the flow's own timing), and R43 and R44 signed off releases
+1.9 and 1.10 from clean checkouts with ``--record`` (rows ``stcd_r19`` and
+``stcd_r110``). Overflow and DRC are counted as for R36 to R40; the ECO
+routed its nets with no violation.
 
 The area is the synthesized cell area for R01, the placer's design area
 (cells, RAMs, taps and scan buffers) for R02, and from R03 on the sign-off
