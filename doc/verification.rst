@@ -331,9 +331,10 @@ endpoint again without them (run record R07).
   had answered within a few core cycles. Its overrun case has the same
   limits: one phase of the two clocks, one reset width of 8 ring cycles
   and a register file stub that returns the flag in bit 7 of ``STATUS``
-  as the register file does. The testbench in ``tb/`` passed on every
-  release that lost the flag, since it accepts either answer near a core
-  reset (above).
+  as the register file does. It sends no request while the cut read is
+  in the slot, so an overrun that comes meanwhile is not exercised. The
+  testbench in ``tb/`` passed on every release that lost the flag, since
+  it accepts either answer near a core reset (above).
 - The equivalence check gives no answer, which fails, rather than a witness
   for faults deep in the state array; only a fault at a port was seen to give
   a difference. Release 1.7's final netlist, which lacks the overrun mend,

@@ -216,3 +216,11 @@ synthesis, which the sign-off reads; the layouts hold release 1.7's and
   the change is not a metal-only fix.
 - The power margin of release 1.9 (0.065 mW) and the area margin of
   release 1.10 (3.2 um2) are release 1.7's and 1.8's.
+- ``make handoff RELEASE=1.9`` in R43's clone wrote release 1.9's set
+  (22 files and the manifest, 1,520 spares in its map), with the SDC check
+  within 0.06 to 1.24 ps of the layout's own figures. ``make handoff
+  RELEASE=1.10`` in R44's clone wrote release 1.10's set (22 files and the
+  manifest, 1,520 spares), with the SDC check within 0.02 to 2.79 ps, 2.88
+  and 4.26 ps of the router's delay for inputs that switch together taken
+  out of the functional and shift setup figures. ``make handoff-check-bad``
+  was not run for either.
